@@ -94,41 +94,45 @@ foreach layer [array names route_adjustment] {
 # Overflow left after the congestion iterations stops global_route with an
 # error. The database is then kept beside the congestion report, so that the
 # hot spots can be read, and the stage fails.
-set congestion_arguments [list -congestion_iterations $congestion_iterations \
-  -congestion_report_file $backend_dir/reports/5_1_congestion.rpt -verbose]
-if {$route_diagnostic} {
-  lappend congestion_arguments -allow_congestion
+proc route_globally {pass} {
+  global congestion_iterations backend_dir route_diagnostic
+  set congestion_arguments [list -congestion_iterations $congestion_iterations \
+    -congestion_report_file $backend_dir/reports/5_1_congestion_$pass.rpt -verbose]
+  if {$route_diagnostic} {
+    lappend congestion_arguments -allow_congestion
+  }
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$congestion_arguments} message]
+  set overflow 0
+  foreach line [split [utl::teeStringEnd] \n] {
+    regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+  }
+  puts "global route $pass overflow: $overflow"
+  if {$route_diagnostic && $overflow > 0} {
+    puts "diagnostic run: global route continues with $overflow overflow"
+  }
+  if {$failed} {
+    write_db $backend_dir/5_1_global_route_failed.odb
+    error "global route $pass did not converge: $message"
+  }
+  return $overflow
 }
-utl::teeStringBegin
-set failed [catch {global_route {*}$congestion_arguments} message]
-set overflow 0
-foreach line [split [utl::teeStringEnd] \n] {
-  regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
-}
-puts "global route overflow: $overflow"
-if {$route_diagnostic && $overflow > 0} {
-  puts "diagnostic run: global route continues with $overflow overflow"
-}
-if {$failed} {
-  write_db $backend_dir/5_1_global_route_failed.odb
-  error "global route did not converge: $message"
-}
+set overflow [route_globally first]
 
 # REPAIR ON ROUTED PARASITICS
-# The router follows every change made between the incremental marks.
+# Repairs are made on the first route's parasitics, and the design is then
+# routed again in full. The incremental route after the slew repair of the
+# second back-end run stopped with GRT-0232 (congestion too high), since it
+# has none of the full route's congestion passes.
 if {!$route_diagnostic} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_design
-  detailed_placement
-  global_route -end_incremental
-
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental
+  check_placement
+  set overflow [route_globally second]
 }
 
 # ANTENNAS
