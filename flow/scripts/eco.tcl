@@ -103,7 +103,9 @@ foreach {name net} [array get touched] {
   }
 }
 puts "eco: [llength $unchanged] cells unchanged, [array size touched] nets to route again"
-global_route -end_incremental
+# A few overflows that the detailed router clears may stand, as after the
+# global-route stage's second pass.
+global_route -end_incremental -allow_congestion
 
 # ROUTE
 set drc_report $backend_dir/reports/7_eco_drc.rpt
