@@ -80,12 +80,22 @@ supply-sources: $(PNR_DIR)/2_3_power_grid.odb
 # FULL SIGN-OFF
 # Every stage to GDS, the project's own checks and the whole sign-off run on
 # the final database. Each step runs even when an earlier one failed, so the
-# run gives every verdict, and the target fails if any step did.
+# run gives every verdict, and the target fails if any step did. Only the
+# views and the routed picture wait for the back end, since they would
+# otherwise run its failed stage again.
 signoff:
 	@status=0; \
-	for target in place check-placed-cells check-floorplan backend views picture-routed; do \
+	for target in place check-placed-cells check-floorplan; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
+	if $(MAKE) backend; then \
+	  for target in views picture-routed; do \
+	    $(MAKE) $$target || status=1; \
+	  done; \
+	else \
+	  status=1; \
+	  echo "make signoff: views and routed picture not made, since the back end failed"; \
+	fi; \
 	$(MAKE) check-scan-shift CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	$(MAKE) check-four-state CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	$(MAKE) check-reset-domains CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
