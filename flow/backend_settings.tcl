@@ -66,6 +66,25 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set sram_lef_dir $backend_dir/lef
+
+# The SRAM read-data nets are dont_touch from placement on, so that no buffer
+# comes between a dout pin and its register, and the diode inserter stops on
+# a dont_touch net (ODB-0373). They are freed for the antenna repair alone.
+proc repair_all_antennas {} {
+  global diode_cell antenna_iterations antenna_ratio_margin
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "antenna repair: [llength $held] dont_touch nets freed for it"
+}
 set sram_antenna_lefs [list $sram_lef_dir/$buffer_macro.lef $sram_lef_dir/$schedule_macro.lef]
 
 # FILL

@@ -114,7 +114,7 @@ set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_rou
 detailed_route {*}$route_arguments
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_all_antennas
   detailed_route {*}$route_arguments
   incr round
 }

@@ -31,7 +31,7 @@ if {$step eq "detailed"} {
   detailed_route {*}$route_arguments
   set round 0
   while {[check_antennas -report_file $backend_dir/reports/5_2_route_antennas.rpt] > 0 && $round < 2} {
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    repair_all_antennas
     detailed_route {*}$route_arguments
     incr round
   }
@@ -140,7 +140,7 @@ if {!$route_diagnostic} {
 }
 
 # ANTENNAS
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_all_antennas
 check_placement
 global_connect
 set antennas [check_antennas -report_file $backend_dir/reports/5_1_antennas.rpt]
