@@ -81,7 +81,7 @@ supply-sources: $(PNR_DIR)/2_3_power_grid.odb
 # Every stage to GDS, the project's own checks and the whole sign-off run on
 # the final database. Each step runs even when an earlier one failed, so the
 # run gives every verdict, and the target fails if any step did. Only the
-# views and the routed picture wait for the back end, since they would
+# steps that read the final database wait for the back end, since they would
 # otherwise run its failed stage again.
 signoff:
 	@status=0; \
@@ -92,12 +92,12 @@ signoff:
 	  for target in views picture-routed; do \
 	    $(MAKE) $$target || status=1; \
 	  done; \
+	  $(MAKE) check-scan-shift CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
+	  $(MAKE) check-four-state CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	else \
 	  status=1; \
-	  echo "make signoff: views and routed picture not made, since the back end failed"; \
+	  echo "make signoff: views, routed picture, scan shift and four-state checks on the final database not made, since the back end failed"; \
 	fi; \
-	$(MAKE) check-scan-shift CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
-	$(MAKE) check-four-state CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	$(MAKE) check-reset-domains CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	$(SIGNOFF) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full || status=1; \
 	exit $$status

@@ -70,6 +70,9 @@ set sram_lef_dir $backend_dir/lef
 # The SRAM read-data nets are dont_touch from placement on, so that no buffer
 # comes between a dout pin and its register, and the diode inserter stops on
 # a dont_touch net (ODB-0373). They are freed for the antenna repair alone.
+# The repair's own incremental route stopped with GRT-0232 on the few
+# overflows that the global-route stage leaves to the detailed router, so it
+# may keep them too.
 proc repair_all_antennas {} {
   global diode_cell antenna_iterations antenna_ratio_margin
   set held {}
@@ -79,7 +82,7 @@ proc repair_all_antennas {} {
       lappend held $net
     }
   }
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
   foreach net $held {
     $net setDoNotTouch 1
   }
