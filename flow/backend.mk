@@ -75,10 +75,12 @@ $(BACKEND_DIR)/5_1_global_route.odb: $(BACKEND_DIR)/5_1_global_route.md5
 	$(call backend_run,ROUTE_STEP=global_report,route.tcl,5_1_global_route_report)
 	$(call backend_check_cells,$@,5_1_global_route)
 
-$(BACKEND_DIR)/5_2_route.md5: $(BACKEND_DIR)/5_1_global_route.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SETTINGS) backend-force
+# Detailed routing runs at a thread count of its own, pinned as well.
+DETAILED_ROUTE_THREADS := 14
+$(BACKEND_DIR)/5_2_route.md5: $(BACKEND_DIR)/5_1_global_route.odb $(BACKEND_SCRIPTS)/detailed_route.tcl $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/5_2_route.odb: $(BACKEND_DIR)/5_2_route.md5
-	$(call backend_run,ROUTE_STEP=detailed,route.tcl,5_2_route)
+	$(call backend_run,DETAILED_ROUTE_THREADS=$(DETAILED_ROUTE_THREADS),detailed_route.tcl,5_2_route)
 	$(call backend_run,ROUTE_STEP=detailed_report,route.tcl,5_2_route_report)
 	$(call backend_check_cells,$@,5_2_route)
 

@@ -109,8 +109,7 @@ global_route -end_incremental -allow_congestion
 
 # ROUTE
 set drc_report $backend_dir/reports/7_eco_drc.rpt
-set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1]
+set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_arguments
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
