@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../backend_settings.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 # One corner per session, so each latency is that corner's alone.
 set corner $::env(CLOCK_CORNER)
@@ -12,7 +13,7 @@ read_constraints $func_sdc
 # PARASITICS
 set block [ord::get_db_block]
 if {[[$block findNet $core_clock] getWire] ne "NULL"} {
-  extract_corners [list $corner]
+  extract_corners [list $corner] ${stage}_clock
   set parasitics extracted
 } else {
   source $platform_dir/setRC.tcl

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../backend_settings.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 read_corner_libraries [list $slow_corner $fast_corner]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "round"}]
@@ -8,7 +9,7 @@ if {$step eq "report"} {
   read_db $backend_dir/7_eco.odb
   set ::clock_tree_built 1
   read_constraints $func_sdc
-  extract_corners [list $slow_corner $fast_corner]
+  extract_corners [list $slow_corner $fast_corner] 7_eco
   report_stage 7_eco
   exit
 }
@@ -30,7 +31,7 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_corners [list $slow_corner $fast_corner]
+  extract_corners [list $slow_corner $fast_corner] 7_eco_before
 }
 set setup [slack_ns $slow_corner max]
 set hold [slack_ns $fast_corner min]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../backend_settings.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set view_dir $backend_dir/views
 file mkdir $view_dir
@@ -48,6 +49,6 @@ read_db $final_db
 set ::clock_tree_built 1
 read_constraints $view_dir/${design}_model.sdc
 
-extract_corners [list $corner]
+extract_corners [list $corner] views
 write_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
