@@ -35,8 +35,11 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 }
 set setup [slack_ns $slow_corner max]
 set hold [slack_ns $fast_corner min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+# Misses are counted from the report, since sta::max_fanout_violation_count
+# crashed (signal 11 in CheckFanouts) on the routed database.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
 puts [format "before: setup %.3f ns at %s, hold %.3f ns at %s, %d slew, capacitance or fanout misses" \
   $setup $slow_corner $hold $fast_corner $electrical]
 
