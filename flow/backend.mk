@@ -95,7 +95,7 @@ $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds &: $(BACKEND_DIR)/6_final.
 # A scripted round on the filled database: repair, incremental routing, then
 # fill and GDS again. With nothing to repair the database passes unchanged.
 # ECO_SPEF_DIR names sign-off's parasitics when a sign-off run has left them.
-$(BACKEND_DIR)/7_eco.md5: $(BACKEND_DIR)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/parasitics.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
+$(BACKEND_DIR)/7_eco.md5: $(BACKEND_DIR)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
 	$(call backend_run,$(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))),eco.tcl,7_eco_route)
@@ -107,7 +107,7 @@ $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
 # Insertion delay and skew at the port registers and the SRAM clock pins,
 # one corner per session.
 .PRECIOUS: $(BACKEND_DIR)/reports/%_clock.md5
-$(BACKEND_DIR)/reports/%_clock.md5: $(BACKEND_DIR)/%.odb $(BACKEND_SCRIPTS)/clock_report.tcl $(BACKEND_SCRIPTS)/parasitics.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
+$(BACKEND_DIR)/reports/%_clock.md5: $(BACKEND_DIR)/%.odb $(BACKEND_SCRIPTS)/clock_report.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/reports/%_clock.rpt: $(BACKEND_DIR)/reports/%_clock.md5
 	$(call backend_run,CLOCK_CORNER=ss_100C_1v60 CLOCK_DB=$(abspath $(BACKEND_DIR)/$*.odb),clock_report.tcl,$*_clock_ss)
@@ -118,7 +118,7 @@ $(BACKEND_DIR)/reports/%_clock.rpt: $(BACKEND_DIR)/reports/%_clock.md5
 # Abstract, netlist and SDC first, then each corner's Liberty model and
 # SPEF in a session of its own. The GDS is the ECO stage's.
 VIEW_DIR := $(BACKEND_DIR)/views
-$(VIEW_DIR)/views.md5: $(BACKEND_DIR)/7_eco.odb $(BACKEND_SCRIPTS)/views.tcl $(BACKEND_SCRIPTS)/parasitics.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
+$(VIEW_DIR)/views.md5: $(BACKEND_DIR)/7_eco.odb $(BACKEND_SCRIPTS)/views.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(VIEW_DIR)/$(VIEW_NAME).lef: $(VIEW_DIR)/views.md5
 	$(call backend_run,VIEW_CORNER=none,views.tcl,views)

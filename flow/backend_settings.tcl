@@ -36,6 +36,12 @@ set clock_gate_cluster_diameter 150
 set hold_margin 0.1
 set port_register_skew 0.15     ;# from the registers' mean insertion delay, ns
 set port_register_leaf_load 3   ;# port registers moved onto one leaf net
+set port_register_move_distance 100.0 ;# um to the nearest register of the leaf taken
+# The tree is built for wires with met2's resistance. The platform's estimate
+# is met3's, and the routed tree of the third back-end run ran its long
+# trunks on met2: a 1.4 mm net with 13 leaf buffers had 5 kohm and gave
+# 1.9 ns slews, against 0.2 kohm on met3.
+set clock_estimate_layer met2
 
 # ROUTING
 # Capacity kept free on each layer for the detailed router, read by the
@@ -124,14 +130,22 @@ proc read_constraints {sdc} {
   }
 }
 
-proc extract_corners {corners} {
-  global rcx_rules
-  set index 0
+# The kit gives one OpenRCX rules file for each corner, and each run of
+# extract_parasitics reads one file, so each corner is extracted on its own,
+# written as SPEF under spef/NAME and read back for its own scene. Given
+# no rules file, extract_parasitics stops with RCX-0468.
+proc extract_corners {corners {name extraction}} {
+  global rcx_rules backend_dir
+  set spef_dir $backend_dir/spef/$name
+  file mkdir $spef_dir
   foreach corner $corners {
-    define_process_corner -ext_model_index $index $rcx_rules($corner)
-    incr index
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rcx_rules($corner)
+    write_spef $spef_dir/$corner.spef
   }
-  extract_parasitics -corner_cnt [llength $corners]
+  foreach corner $corners {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
 }
 
 # PORT REGISTERS

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../backend_settings.tcl
-source [file dirname [info script]]/parasitics.tcl
 
 # One corner per session, so each latency is that corner's alone.
 set corner $::env(CLOCK_CORNER)
@@ -17,6 +16,7 @@ if {[[$block findNet $core_clock] getWire] ne "NULL"} {
   set parasitics extracted
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

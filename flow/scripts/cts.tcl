@@ -9,6 +9,7 @@ if {$step eq "report"} {
   set ::clock_tree_built 1
   read_constraints $func_sdc
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement
   report_stage 4_cts
   exit
@@ -18,6 +19,7 @@ read_db $placed_db
 set ::clock_tree_built 0
 read_constraints $flow_sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 restrict_to_approved_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -146,7 +148,10 @@ repair_design
 # to the nearest ungated leaf net of its own clock whose registers arrive
 # within the tolerance ahead of the mean, since the move adds load there.
 # A leaf takes only a few moved registers, because one leaf that took a
-# whole input port's 38 registers came out 0.5 ns late.
+# whole input port's 38 registers came out 0.5 ns late. Only a leaf with a
+# register within port_register_move_distance is taken: unbounded, the
+# moves of the third back-end run hung west-edge input registers on leaves
+# 2 mm away, whose routed wire gave them 1.1 ns of delay and a 2.2 ns slew.
 foreach clock [list $core_clock $register_clock] {
   set leaf_nets [ungated_leaf_nets [[$block findBTerm $clock] getNet]]
   set sum 0.0
@@ -200,7 +205,7 @@ foreach clock [list $core_clock $register_clock] {
       }
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance} {
+      if {$distance < $nearest_distance && $distance <= $port_register_move_distance * $dbu} {
         set nearest $name
         set nearest_distance $distance
       }
@@ -215,6 +220,11 @@ foreach clock [list $core_clock $register_clock] {
   puts [format "%s: register mean %.3f ns, %d leaf nets near it, %d port registers moved" \
     $clock $mean [llength $targets] $moved]
 }
+
+# The moved registers' leaf nets are buffered again where their wires grew.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
 
 estimate_parasitics -placement
 puts [format "after the tree: setup %.3f ns at %s, hold %.3f ns at %s" \

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../backend_settings.tcl
-source [file dirname [info script]]/parasitics.tcl
 
 read_corner_libraries [list $slow_corner $fast_corner]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "round"}]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../backend_settings.tcl
 
 set step $::env(ROUTE_STEP)
-set stage [dict get {global 5_1_global_route detailed 5_2_route} [lindex [split $step _] 0]]
+set stage 5_1_global_route
 
 # REPORT
 if {[string match *_report $step]} {
@@ -10,44 +10,8 @@ if {[string match *_report $step]} {
   set ::clock_tree_built 1
   read_constraints $func_sdc
   source $platform_dir/setRC.tcl
-  if {$step eq "global_report"} {
-    estimate_parasitics -global_routing
-  } else {
-    extract_corners [list $slow_corner $fast_corner]
-  }
+  estimate_parasitics -global_routing
   report_stage $stage
-  exit
-}
-
-# DETAILED ROUTE
-# Antennas left after routing get diodes and the router runs again.
-if {$step eq "detailed"} {
-  read_db $backend_dir/5_1_global_route.odb
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  set drc_report $backend_dir/reports/5_2_route_drc.rpt
-  set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1]
-  detailed_route {*}$route_arguments
-  set round 0
-  while {[check_antennas -report_file $backend_dir/reports/5_2_route_antennas.rpt] > 0 && $round < 2} {
-    repair_all_antennas
-    detailed_route {*}$route_arguments
-    incr round
-  }
-
-  set markers 0
-  if {[file exists $drc_report]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
-  }
-  set antennas [check_antennas]
-  set channel [open $backend_dir/reports/5_2_route_router.rpt w]
-  puts $channel "router DRC markers: $markers"
-  puts $channel "antenna violations: $antennas"
-  close $channel
-  puts "detailed route: $markers DRC markers, $antennas antenna violations"
-  global_connect
-  write_db $backend_dir/5_2_route.odb
   exit
 }
 
@@ -130,6 +94,7 @@ set overflow $first_overflow
 # detailed router takes on, and its markers are the measure.
 if {!$route_diagnostic} {
   estimate_parasitics -global_routing
+  repair_clock_nets
   repair_design
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../backend_settings.tcl
-source [file dirname [info script]]/parasitics.tcl
 
 # REPORT OF A ROUTED STAGE
 # Func constraints on parasitics extracted at the slow and the fast corner.

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../backend_settings.tcl
-source [file dirname [info script]]/parasitics.tcl
 
 set view_dir $backend_dir/views
 file mkdir $view_dir
