@@ -56,10 +56,25 @@ if {$route_diagnostic} {
   exit
 }
 
-# Cells as they stand before the edits.
+# Cells and nets as they stand before the edits. A net's signature is each
+# of its pins with its cell, master, place and orientation.
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $terms]
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set net_before([$net getName]) [net_signature $net]
+  }
 }
 
 # EDITS
@@ -85,20 +100,18 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of every new, resized or moved cell lose their wires and are routed
-# again, since the detailed router keeps existing wires as they are.
+# Every net whose pins changed loses its wires and is routed again, since
+# the detailed router keeps existing wires as they are. Comparing the nets
+# themselves also catches removed buffers and swapped pins: judged by the
+# cells alone, the first ECO round left wires ending where pins had been
+# (DRT-1010, non-orthogonal wires, on 15 nets).
 array set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([info exists net_before($name)] && $net_before($name) eq [net_signature $net])} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set touched([$net getName]) $net
-    }
-  }
+  set touched($name) $net
 }
 foreach {name net} [array get touched] {
   if {[$net getWire] ne "NULL"} {
