@@ -57,9 +57,11 @@ if {$route_diagnostic} {
 }
 
 # Cells and nets as they stand before the edits. A net's signature is each
-# of its pins with its cell, master, place and orientation.
+# of its pins with its cell, master, place and orientation, and the size of
+# its wire, which the resizer's undo of a rejected move may have changed.
 proc net_signature {net} {
-  set terms {}
+  set wire [$net getWire]
+  set terms [list [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
@@ -124,9 +126,36 @@ puts "eco: [llength $unchanged] cells unchanged, [array size touched] nets to ro
 global_route -end_incremental -allow_congestion
 
 # ROUTE
+# The router refuses a net whose kept wire has a non-orthogonal step
+# (DRT-1010): the first ECO round met 166 such steps on nets that kept their
+# pins. Those nets lose their wires too and the router starts again.
 set drc_report $backend_dir/reports/7_eco_drc.rpt
 set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
-detailed_route {*}$route_arguments
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set names {}
+  foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  if {$attempt > 2 || ![llength $names]} {
+    error "eco detailed route: $message"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $names] nets with non-orthogonal wires lose them, route again"
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   repair_all_antennas
