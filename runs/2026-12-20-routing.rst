@@ -114,3 +114,94 @@ Fill and GDS
 ------------
 
 ``flow/scripts/finish.tcl`` placed the fill cells and streamed the GDS with KLayout in 45 s, with no warning in the streaming log; every cell is on the approved list.
+
+ECO
+---
+
+The ECO stage (``flow/scripts/eco.tcl``) ran on the filled database with its own extraction of both corners:
+
+.. code-block:: text
+
+   before: setup -1.145 ns at ss_100C_1v60, hold -0.075 ns at ff_n40C_1v95, 1745 slew, capacitance or fanout misses
+   [INFO RSZ-0034] Found 283 slew violations.
+   [INFO RSZ-0038] Inserted 64 buffers in 279 nets.
+   [INFO RSZ-0094] Found 41 endpoints with setup violations.
+       final |  0 | 127 | 0 | 3 | 6 | +0.0% | 0.002 | ...     (repair_timing, flow SDC)
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   eco: 103585 cells unchanged, 1000 nets to route again
+
+So the repairs on extracted parasitics reach +0.002 ns of setup before routing. Routing them did not finish. Its first try crashed in ``sta::max_fanout_violation_count`` (signal 11, fixed in f36b6fd by counting from the report). The next stopped with 166 ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 161 nets that kept their pins and their wires' size, among them the reset buffer net ``net31752`` and the leaf ``clknet_leaf_325_clk_regs``; each step joins the ends of two orthogonal segments that the filled database holds (its DEF shows them). The cause is not found. The stage now takes the wires off the nets that the router names and routes again (200dbd6); on that second try the router started from 46,750 violations, as many as a first route, and the round was stopped at 13:48 so that the sign-off run could start. The ECO round is open; the ECO script from 200dbd6 was put into the clone by hand for this try, since the clone's own settings predate 42c073c.
+
+Sign-off of run G
+-----------------
+
+With the ECO open, the filled and streamed database of the detailed-route stage (``6_final.odb`` and ``6_final.gds``, from commit 2cd846e's stages) was copied under the names that ``[files]`` gives into a scratch build folder, with links to the clone's synthesis and placement, and ``signoff run signoff/apatite_tts.toml -j 8 -D build=FOLDER`` ran on it. The own checks ran on the same database: ``make check-scan-shift`` (9 chains, 5,675 scan flops, all traced and shifted: ``SCAN SHIFT PASS``), ``make check-four-state`` (``FOUR STATE PASS``) and ``make check-reset-domains`` (``RESET DOMAINS PASS``). The routed picture, ``runs/layout_routed.png``, is of this database.
+
+The sign-off run (``-j 8``, started 13:48) printed, for the checks that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  electrical   16 of 28 items passed
+   PASS  corners      15 of 15 items passed
+   OPEN  slack        58 of 66 items passed
+   PASS  power        4 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       16 of 24 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          33 of 33 items passed
+   FAIL  routing      6 of 7 items passed      (the pending row for routing, under which nothing fails now)
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+
+Its misses, one line each for func (shift and capture repeat the slew and capacitance lines):
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -1.1449 ns, g_port[3].u_buffer_manager.input_data[3]$_DFF_PN0_/Q to u_route_lookup.route_port[6]$_DFF_PN0_/D; 53 of 12069 endpoints miss
+   fail hold/func/tt_025C_1v80: -0.10303 ns, g_port[3].u_buffer_manager.word_data[5]$_DFF_PN0_/Q to g_port[3].u_buffer_manager.input_data[5]$_DFF_PN0_/SCD; 1 of 12018 endpoints miss
+   fail hold/func/ff_n40C_1v95: -0.075434 ns, the same path
+   fail hold/shift/tt_025C_1v80 and ff_n40C_1v95: the same path and figures
+   fail hold/capture/ss_100C_1v60: -1.2174 ns, scan_en to g_port[0].u_buffer_manager.word_data[7]$_DFF_PN0_/SCE; 101 of 17924 endpoints miss
+   fail hold/capture/tt_025C_1v80: -0.79465 ns, 176 endpoints; ff_n40C_1v95: -0.56161 ns, 124 endpoints
+   fail port_skew/func/ss_100C_1v60/clk: 1.2439 ns (at most 0.5), g_port[3].u_buffer_manager.input_data[8]$_DFF_PN0_/CLK at 5.469, mean 4.225; 54 of 340 port registers over
+   fail port_skew/func/tt_025C_1v80/clk: 0.90941 ns; ff_n40C_1v95: 0.62292 ns
+   fail port_skew/shift and capture/ss_100C_1v60/test_clk: 1.2439 ns (at most 1.2), 3 port registers over
+   fail slew/func/tt_025C_1v80: 1840.7 ps (at most 150), g_port[3].u_buffer_manager.input_data[8]$_DFF_PN0_/CLK; 891 of 5675 pins over
+   fail slew/func/ss_100C_1v60: 1740 pins over; worst g_port[3].u_buffer_manager.input_data[8]$_DFF_PN0_/CLK 2.597 ns (at most 0.5)
+   fail slew/func/tt_025C_1v80: 395 pins over; ff_n40C_1v95: 151 pins over
+   fail capacitance/func/ss_100C_1v60: 2 pins over; worst hold37041/X 115.2 fF (at most 100.7)
+
+Setup in shift and capture meets at every corner. The capture-mode hold misses are the cross term of the scan_en budget: the port has one input delay against each clock's register mean, and in capture the two test clocks are related, so the delay counted from ``test_reg_clk``'s mean (1.1 ns into its tree) meets clk registers whose clock arrives 4 to 5.5 ns into theirs. Which of the two terms the tester's scan_en follows is for the interface to state before the constraint changes.
+
+Run H: the clock-tree fixes through detailed routing
+----------------------------------------------------
+
+Commit 42c073c (moves bounded to 100 um and repaired, tree built for met2 wires, clock nets repaired on the global routes) ran from the same placement through detailed routing in the working build, at the same thread counts:
+
+.. code-block:: text
+
+   clk: register mean 3.988 ns, 112 leaf nets near it, 9 port registers moved
+   flow SDC: setup 0.010 ns at ss_100C_1v60, hold 0.090 ns at ff_n40C_1v95      (tree stage)
+   global route second overflow: 5
+   flow SDC: setup -0.240 ns at ss_100C_1v60, hold -0.029 ns at ff_n40C_1v95    (global route)
+   detailed route: 0 DRC markers, 1 antenna violations                           (4,317 s, beside other runs)
+   setup WNS func ss_100C_1v60: -0.913 ns
+   worst hold slack func ff_n40C_1v95: -0.066 ns
+   cells: 51902, cell area: 498388 um2
+
+The far moves are gone, but the worst path, ``g_port[2].u_buffer_manager.input_data[0]`` to ``u_route_lookup.route_port[5]``, still starts late: ``clkbuf_5_15_0_clk_regs`` drives 0.505 pF up the west edge to 12 leaf buffers, and ``clkbuf_leaf_15_clk_regs`` then takes 1.789 ns. The routed report lists 1,324 slew misses, the worst 2.08 ns on a clock pin and 2.06 ns on leaf-buffer inputs. Building the tree for met2 changed the insertion delay (mean 3.988 against 4.546 ns) but not the trunk, and ``repair_clock_nets`` mends only the wire from the clock port to the root. A limit of 150 um between tree buffers (``-distance_between_buffers``) was tried at the tree stage only: the mean insertion rose to 6.000 ns at ss, with port registers up to 0.779 ns off the mean on estimated parasitics, so it is not taken as it stands.

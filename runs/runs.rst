@@ -136,3 +136,23 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 492,348
      - 2026-12-20-placement.rst
+   * - routing run G, to GDS and sign-off (make signoff, carried on after fixes)
+     - d470eda to 2cd846e
+     - detailed route, fill, GDS; ECO stopped; full sign-off
+     - -1.145 (sign-off, extracted)
+     - -14.68
+     - -0.075 (func), -1.217 (capture, ss)
+     - 0 before the repairs, 7 after
+     - 0 router markers, 0 antennas; LVS pass
+     - 498,323
+     - 2026-12-20-routing.rst
+   * - run H, clock-tree fixes
+     - 42c073c
+     - detailed route
+     - -0.913 (extracted, stage report)
+     - -16.791
+     - -0.066
+     - 0 before the repairs, 5 after
+     - 0 router markers, 1 antenna
+     - 498,388
+     - 2026-12-20-routing.rst

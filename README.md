@@ -2,42 +2,46 @@
 
 Apatite-TTS is the four-port time-triggered SpaceFibre switching core of a payload network ASIC, in sky130 (sky130_fd_sc_hd, restricted to an approved cell list) at 75 MHz. Frames enter from the lane controllers on the west edge, are stored per virtual channel in eight 512x32 SRAMs, and leave through a 4x4 crossbar to the east edge when a 64-slot schedule, held in a ninth SRAM, opens their virtual network at the output. A register port on its own clock configures the core.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-The picture is the globally placed design of the CI run of commit dddfdb1 (runs/2026-12-20-placement.rst).
+The picture is the routed and filled design of routing run G (runs/2026-12-20-routing.rst), on the stages of commit 2cd846e. The placed design of the CI run of dddfdb1 is runs/layout_placed.png.
 
 ## Targets and results
 
-The design is **not signed off**. It is synthesized, placed and clock-tree built, and global routing reaches zero overflow after the clock tree, but the incremental route after slew repair stops on congestion (runs/2026-12-20-backend.rst). Detailed routing, the GDS, the hand-off views and the full sign-off run in every mode are open. Figures come from commit 707133f unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit dddfdb1 (`.ci/run` in a clean clone, 17 minutes 47 seconds) passed every step: function checks with coverage and mutants, placement, the approved-cell and floorplan checks, `signoff --early` and the reset-domain check.
+The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on its final database. Its verdict is not signed off: electrical fails, and slack and clocks stand open in signoff/pending; KLayout's DRC had not ended when this README was written, and every other check had. The ECO round of that run did not finish, so the sign-off ran on the database of the detailed-route stage, as runs/2026-12-20-routing.rst says. Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | bench, workload run (runs/2026-12-20-function.rst) |
 | header latency | at most 8 cycles, no spread | 8 and 8 | bench, latency run |
-| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | placement: WNS +0.063 ns, TNS 0 in func (estimated parasitics, ideal clocks); after the clock tree +0.009 ns | CI run of dddfdb1, runs/2026-12-20-placement.rst and runs/2026-12-20-backend.rst |
-| register port, scan shift | 25 MHz | constrained in func, shift and capture; not yet timed with a routed tree | |
-| hold | 50 ps uncertainty, also at ff | -0.026 ns in func at ff after the clock tree (estimated parasitics), worst path in the register port | runs/2026-12-20-backend.rst |
-| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | constrained, checked by `signoff --early` | CI |
+| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup -1.145 ns at ss, 53 endpoints, extracted; the ECO repair reached +0.002 ns before its routing stopped | run G sign-off |
+| register port, scan shift | 25 MHz | shift mode: setup met at every corner; hold as func | run G sign-off |
+| hold | 50 ps uncertainty, also at ff | func -0.075 ns at ff and -0.103 ns at tt (one endpoint); capture -1.217 ns at ss on scan_en | run G sign-off |
+| clock at port registers | within 0.5 ns of the register mean | 1.244 ns at ss (54 of 340 over) | run G sign-off |
+| clock slew | 150 ps at tt | 1,841 ps (891 of 5,675 clock pins over) | run G sign-off |
+| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | sdc and constrained checks pass | run G sign-off |
 | latency structure | 8 cycles for every frame | 8 for every frame of the latency run | bench |
 | outline | 1.5:1, 46% utilization, fixed at RTL freeze | die 3125.24 x 2091.68 um, core 3105.00 x 2069.92 um, 46.0% from 491,175 um2 of placed cells | RTL freeze at 613aece, doc/specification.rst |
-| layers | signals met1 to met4, met5 supply only | set in the flow; global routing 0 overflow after 36 passes, routing not finished | runs/2026-12-20-backend.rst |
-| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | open | |
-| approved cells | zero instances outside the list at every checkpoint | 0 after synthesis and placement (CI run of dddfdb1) and after the clock tree | runs/2026-12-20-backend.rst |
-| cells | planned 35,000, ceiling 70,000 | 35,315 at `NUM_VC` = 4 | synthesis in the CI run of b8a3f6c (first count: runs/2026-12-20-synthesis.rst) |
-| mutants | 85% of the draw | 29 of 30 (96.7%), control 19 of 20, commit 613aece | runs/2026-12-20-function.rst |
-| coverage | 90% lines and branches | 100% and 100% | CI run of b8a3f6c, runs/2026-12-20-function.rst |
+| layers | signals met1 to met4, met5 supply only | routing check passes: no open, short or rule break in the technology LEF's rules | run G sign-off |
+| DRC and LVS | clean | DRC not ended when written; LVS passes (11 of 11) | run G sign-off |
+| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.38% on VPWR and 0.39% on VGND, fed at the 152 met5 strap ends (estimate: the SRAMs have typical views only) | run G sign-off |
+| approved cells | zero instances outside the list at every checkpoint | 0 after synthesis, placement, clock tree, global route, detailed route and fill | run G stage checks |
+| cells | planned 35,000, ceiling 70,000 | 35,306 synthesized; 52,079 after routing, with tree, hold buffers and diodes | run G |
+| mutants | 85% of the draw | mutants check passes | run G sign-off |
+| coverage | 90% lines and branches | coverage check passes (100% and 100% in the CI run of b8a3f6c) | run G sign-off, runs/2026-12-20-function.rst |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion and placement stages, the scan shift, four-state and reset-domain checks, and the clock tree stage.
+Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, fill and GDS stages, and the scan shift, four-state and reset-domain checks, which pass on the routed netlist of run G. In run G's sign-off the function, logic and layout checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and the final netlist, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop and LVS.
 
 Open, each with its record:
 
-- the global-route stage stops in the incremental route after slew repair, so the routed stages after it (detailed routing, antennas, fill, GDS, ECO, views) have not run on the design (runs/2026-12-20-backend.rst);
-- a hold miss of -0.026 ns at ff after the clock tree;
-- placed timing swings between placements by about 1 ns in the buffer managers' read paths (-1.221 ns on one run, runs/2026-12-20-placement.rst);
-- the port registers sit 0.53 and 0.59 ns from the register mean after the clock tree, over the 0.5 ns limit;
-- the full sign-off run in every mode, IR drop and `make signoff` from a clean checkout;
+- timing in the sign-off of run G: setup, hold, port-register skew and clock slew (signoff/pending). Most of it comes from the clock tree: the tree stage moved port registers onto leaves up to 2 mm away, and the tree was built for met3 wires while its trunks routed on met2. Commit 42c073c bounds the moves and builds the tree for met2 wires; its routed run (H) still read -0.913 ns and 2.0 ns slews on a level-5 net that runs 1.4 mm up the west edge, so the tree's wire length between buffers is the next fix (runs/2026-12-20-routing.rst);
+- the capture-mode hold miss on scan_en, whose budget against reg_clk meets the clk chains' scan-enable pins 3 ns later in the tree;
+- the ECO round: its repairs reach +0.002 ns of setup, but its routing stopped on wires that the router refuses (DRT-1010); the fallback rerouted from 46,750 violations and was stopped;
+- the hand-off views, which have not been written from a final database;
+- `make signoff` in one uninterrupted run from a clean checkout: run G was carried on in its clone after each fix, and its sign-off ran on the database of the detailed-route stage;
+- placed timing swings between placements by about 1 ns in the buffer managers' read paths (runs/2026-12-20-placement.rst);
 - the two surviving mutants, for which no stimulus at the ports was found (runs/2026-12-20-function.rst).
 
 Known misses stand in signoff/pending with their figures.
