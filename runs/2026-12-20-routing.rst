@@ -96,7 +96,7 @@ Detailed routing (commit 2cd846e, 14 threads) took 2,661 s, antenna rounds inclu
    ...
    detailed route: 0 DRC markers, 0 antenna violations
 
-The stage's own report then stopped with ``[ERROR RCX-0468] Can't open extraction model file``: the extraction procedure named each corner's rules file only in ``define_process_corner``, and ``extract_parasitics`` got none. The report's failure removed the routed database, which had been copied aside when the router finished; after the fix (3884482: each corner extracted with its own rules file, written as SPEF and read back for its scene) the copy was put back unchanged beside its unchanged stamp, and the report was run by hand with the fixed script (``flow/scripts/stage_report.tcl``, 116 s):
+The stage's own report then stopped with ``[ERROR RCX-0468] Can't open extraction model file``: the extraction procedure named each corner's rules file only in ``define_process_corner``, and ``extract_parasitics`` got none. The report's failure removed the routed database, which had been copied aside when the router finished; after the fix (3884482: each corner extracted with its own rules file, written as SPEF and read back for its scene) the copy was put back unchanged beside its unchanged stamp, and the report was run on its own with the fixed script (``flow/scripts/stage_report.tcl``, 116 s):
 
 .. code-block:: text
 
@@ -130,7 +130,7 @@ The ECO stage (``flow/scripts/eco.tcl``) ran on the filled database with its own
    [INFO RSZ-0032] Inserted 34 hold buffers.
    eco: 103585 cells unchanged, 1000 nets to route again
 
-So the repairs on extracted parasitics reach +0.002 ns of setup before routing. Routing them did not finish. Its first try crashed in ``sta::max_fanout_violation_count`` (signal 11, fixed in f36b6fd by counting from the report). The next stopped with 166 ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 161 nets that kept their pins and their wires' size, among them the reset buffer net ``net31752`` and the leaf ``clknet_leaf_325_clk_regs``; each step joins the ends of two orthogonal segments that the filled database holds (its DEF shows them). The cause is not found. The stage now takes the wires off the nets that the router names and routes again (200dbd6); on that second try the router started from 46,750 violations, as many as a first route, and the round was stopped at 13:48 so that the sign-off run could start. The ECO round is open; the ECO script from 200dbd6 was put into the clone by hand for this try, since the clone's own settings predate 42c073c.
+So the repairs on extracted parasitics reach +0.002 ns of setup before routing. Routing them did not finish. Its first try crashed in ``sta::max_fanout_violation_count`` (signal 11, fixed in f36b6fd by counting from the report). The next stopped with 166 ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 161 nets that kept their pins and their wires' size, among them the reset buffer net ``net31752`` and the leaf ``clknet_leaf_325_clk_regs``; each step joins the ends of two orthogonal segments that the filled database holds (its DEF shows them). The cause is not found. The stage now takes the wires off the nets that the router names and routes again (200dbd6); on that second try the router started from 46,750 violations, as many as a first route, and the round was stopped at 13:48 so that the sign-off run could start. The ECO round is open; the ECO script of 200dbd6 was copied into the clone for this try, since the clone's own settings predate 42c073c.
 
 Sign-off of run G
 -----------------

@@ -8,7 +8,7 @@ The picture is the routed and filled design of routing run G (runs/2026-12-20-ro
 
 ## Targets and results
 
-The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on its final database. Its verdict is not signed off: electrical fails, and slack and clocks stand open in signoff/pending; KLayout's DRC had not ended when this README was written, and every other check had. The ECO round of that run did not finish, so the sign-off ran on the database of the detailed-route stage, as runs/2026-12-20-routing.rst says. Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
+The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on the filled database of its detailed-route stage. It is not signed off: electrical fails, and slack and clocks stand open in signoff/pending; KLayout's DRC had not ended when this README was written, and every other check had. The ECO round of that run did not finish, which is why the sign-off ran on that database (runs/2026-12-20-routing.rst). Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
 
 | target | limit | measured | from |
 |---|---|---|---|
