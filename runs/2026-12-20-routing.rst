@@ -137,7 +137,7 @@ Sign-off of run G
 
 With the ECO open, the filled and streamed database of the detailed-route stage (``6_final.odb`` and ``6_final.gds``, from commit 2cd846e's stages) was copied under the names that ``[files]`` gives into a scratch build folder, with links to the clone's synthesis and placement, and ``signoff run signoff/apatite_tts.toml -j 8 -D build=FOLDER`` ran on it. The own checks ran on the same database: ``make check-scan-shift`` (9 chains, 5,675 scan flops, all traced and shifted: ``SCAN SHIFT PASS``), ``make check-four-state`` (``FOUR STATE PASS``) and ``make check-reset-domains`` (``RESET DOMAINS PASS``). The routed picture, ``runs/layout_routed.png``, is of this database.
 
-The sign-off run (``-j 8``, started 13:48) printed, for the checks that had ended when this record was written:
+The sign-off run (``-j 8``, started 13:48, 50 minutes) printed:
 
 .. code-block:: text
 
@@ -167,6 +167,15 @@ The sign-off run (``-j 8``, started 13:48) printed, for the checks that had ende
    FAIL  routing      6 of 7 items passed      (the pending row for routing, under which nothing fails now)
    PASS  ir           2 of 2 items passed
    PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 2998 s
+   PASS  goals        3 of 3 items passed
+   PASS  faults       2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for apatite_tts: run once with --record, and commit it
+   figures: bench_port_mbps=2400.1 bench_latency_max=8 bench_latency_min=8 synth_cells=35306 die_area_um2=6.537e+06 core_area_um2=6.4271e+06 cell_area_um2=4.9832e+05 wire_length_um=3.2156e+06 power_mw=124.71 period_ns=13.333 setup_slack_ns=-1.1449 hold_slack_ns=-1.2174 timed_endpoints=59529 exceptions=18 excepted_endpoints=22906 max_delays_ns=13.333 latency_spread=0
+   SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: routing, electrical, record; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels
+
+The lock check read N/A because the clone stood outside the project's usual place. IR drop was 0.38% on VPWR and 0.39% on VGND (``Percentage drop`` in the check's logs), fed at the 152 met5 strap ends of ``[power]``; power and drop are estimates, since the SRAMs have typical views only. After the run, the routing row was taken out of signoff/pending and rows for electrical and record were put in, so that each miss stands there with its figure and cause.
 
 Its misses, one line each for func (shift and capture repeat the slew and capacitance lines):
 
@@ -204,4 +213,4 @@ Commit 42c073c (moves bounded to 100 um and repaired, tree built for met2 wires,
    worst hold slack func ff_n40C_1v95: -0.066 ns
    cells: 51902, cell area: 498388 um2
 
-The far moves are gone, but the worst path, ``g_port[2].u_buffer_manager.input_data[0]`` to ``u_route_lookup.route_port[5]``, still starts late: ``clkbuf_5_15_0_clk_regs`` drives 0.505 pF up the west edge to 12 leaf buffers, and ``clkbuf_leaf_15_clk_regs`` then takes 1.789 ns. The routed report lists 1,324 slew misses, the worst 2.08 ns on a clock pin and 2.06 ns on leaf-buffer inputs. Building the tree for met2 changed the insertion delay (mean 3.988 against 4.546 ns) but not the trunk, and ``repair_clock_nets`` mends only the wire from the clock port to the root. A limit of 150 um between tree buffers (``-distance_between_buffers``) was tried at the tree stage only: the mean insertion rose to 6.000 ns at ss, with port registers up to 0.779 ns off the mean on estimated parasitics, so it is not taken as it stands.
+The far moves are gone, but the worst path, ``g_port[2].u_buffer_manager.input_data[0]`` to ``u_route_lookup.route_port[5]``, still starts late: ``clkbuf_5_15_0_clk_regs`` drives 0.505 pF up the west edge to 12 leaf buffers, and ``clkbuf_leaf_15_clk_regs`` then takes 1.789 ns. The routed report lists 1,324 slew misses, the worst 2.08 ns on a clock pin and 2.06 ns on leaf-buffer inputs. Building the tree for met2 changed the insertion delay (mean 3.988 against 4.546 ns) but not the trunk, and ``repair_clock_nets`` mends only the wire from the clock port to the root. A limit of 150 um between tree buffers (``-distance_between_buffers``) was tried at the tree stage only: the mean insertion rose to 6.000 ns at ss, with port registers up to 0.779 ns off the mean on estimated parasitics, and its global route left 24 overflows after the repairs, over the limit of 20, so it is not taken as it stands.

@@ -8,7 +8,7 @@ The picture is the routed and filled design of routing run G (runs/2026-12-20-ro
 
 ## Targets and results
 
-The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on the filled database of its detailed-route stage. It is not signed off: electrical fails, and slack and clocks stand open in signoff/pending; KLayout's DRC had not ended when this README was written, and every other check had. The ECO round of that run did not finish, which is why the sign-off ran on that database (runs/2026-12-20-routing.rst). Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
+The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on the filled database of its detailed-route stage. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: routing, electrical, record; open: slack, clocks`. DRC and LVS pass. Of the failures, routing failed only on its pending row, under which nothing failed any more and which is now removed; electrical and record now stand in signoff/pending with slack and clocks. The ECO round of that run did not finish, which is why the sign-off ran on that database (runs/2026-12-20-routing.rst). Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -23,7 +23,8 @@ The design is **not signed off**. Routing run G took the design through the cloc
 | latency structure | 8 cycles for every frame | 8 for every frame of the latency run | bench |
 | outline | 1.5:1, 46% utilization, fixed at RTL freeze | die 3125.24 x 2091.68 um, core 3105.00 x 2069.92 um, 46.0% from 491,175 um2 of placed cells | RTL freeze at 613aece, doc/specification.rst |
 | layers | signals met1 to met4, met5 supply only | routing check passes: no open, short or rule break in the technology LEF's rules | run G sign-off |
-| DRC and LVS | clean | DRC not ended when written; LVS passes (11 of 11) | run G sign-off |
+| DRC and LVS | clean | DRC passes (3 of 3, the kit's KLayout deck, 50 minutes); LVS passes (11 of 11) | run G sign-off |
+| power | estimate for the IR drop | 124.71 mW on the workload run at 13.333 ns (estimate: the SRAMs have typical views only) | run G sign-off |
 | static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.38% on VPWR and 0.39% on VGND, fed at the 152 met5 strap ends (estimate: the SRAMs have typical views only) | run G sign-off |
 | approved cells | zero instances outside the list at every checkpoint | 0 after synthesis, placement, clock tree, global route, detailed route and fill | run G stage checks |
 | cells | planned 35,000, ceiling 70,000 | 35,306 synthesized; 52,079 after routing, with tree, hold buffers and diodes | run G |
@@ -32,7 +33,7 @@ The design is **not signed off**. Routing run G took the design through the cloc
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, fill and GDS stages, and the scan shift, four-state and reset-domain checks, which pass on the routed netlist of run G. In run G's sign-off the function, logic and layout checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and the final netlist, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop and LVS.
+Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, fill and GDS stages, and the scan shift, four-state and reset-domain checks, which pass on the routed netlist of run G. In run G's sign-off the function, logic and layout checks pass: bench, coverage, mutants, gate-level simulation of the synthesized and the final netlist, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC and LVS.
 
 Open, each with its record:
 
