@@ -8,7 +8,7 @@ The picture is the routed and filled design of routing run G (runs/2026-12-20-ro
 
 ## Targets and results
 
-The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on the filled database of its detailed-route stage. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: routing, electrical, record; open: slack, clocks`. DRC and LVS pass. Of the failures, routing failed only on its pending row, under which nothing failed any more and which is now removed; electrical and record now stand in signoff/pending with slack and clocks. The ECO round of that run did not finish, which is why the sign-off ran on that database (runs/2026-12-20-routing.rst). Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5eb030c (`.ci/run` in a clean clone, 23 minutes 35 seconds, with a back-end run beside it) passed every step.
+The design is **not signed off**. Routing run G took the design through the clock tree, global and detailed routing (0 router markers, 0 antenna violations), fill and GDS, and the full `signoff run` in func, shift and capture at every corner ran on the filled database of its detailed-route stage. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: routing, electrical, record; open: slack, clocks`. DRC and LVS pass. Of the failures, routing failed only on its pending row, under which nothing failed any more and which is now removed; electrical and record now stand in signoff/pending with slack and clocks. The ECO round of that run did not finish, which is why the sign-off ran on that database (runs/2026-12-20-routing.rst). Figures come from run G unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 5190fd3 (`.ci/run` in a clean clone, 26 minutes 4 seconds, beside other runs) passed every step: function checks with coverage and mutants, placement, the approved-cell and floorplan checks, `signoff --early` and the reset-domain check.
 
 | target | limit | measured | from |
 |---|---|---|---|
