@@ -130,6 +130,83 @@ foreach entry $sram_clock_pins {
     [[$iterm getMTerm] getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
 
+# REGISTERS ON TRUNK NETS
+# The global router takes the clock layers (met3 and met4) only for a clock
+# net that reaches no register clock pin, and routes any other clock net on
+# the signal layers. The tree builder hangs a register or two straight on
+# some trunk nets, and the routed tree of the fourth back-end run had 20 such
+# trunks, up to 1.4 mm long, on met1 and met2 (5 kohm, 2 ns slews). Each
+# such register moves to the nearest leaf net below its trunk, where it gets
+# the leaf buffer's delay like the registers around it.
+proc register_clock_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[[$inst getMaster] isBlock] || ($pin ne "" && [get_property $pin is_register_clock])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc drives_clock_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc trunk_registers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [drives_clock_buffers $net]} {
+      foreach iterm [register_clock_loads $net] {
+        lappend found [list $net $iterm]
+      }
+    }
+  }
+  return $found
+}
+set moved 0
+foreach entry [trunk_registers] {
+  lassign $entry trunk iterm
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach leaf [ungated_leaf_nets $trunk] {
+    if {$leaf eq $trunk} {
+      continue
+    }
+    foreach load [$leaf getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf net below [$trunk getName] for [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  incr moved
+}
+puts "registers moved from trunk nets to leaf nets: $moved"
+
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -236,6 +313,13 @@ detailed_placement
 optimize_mirroring
 check_placement
 global_connect
+
+# Every trunk net stays free of register clock pins, so that the router
+# keeps it on the clock layers.
+set left [llength [trunk_registers]]
+if {$left > 0} {
+  error "$left register clock pins hang on trunk nets"
+}
 
 estimate_parasitics -placement
 puts [format "flow SDC: setup %.3f ns at %s, hold %.3f ns at %s" \
