@@ -53,7 +53,7 @@ set route_adjustment(met2) 0.10
 set route_adjustment(met3) 0.10
 set route_adjustment(met4) 0.10
 set congestion_iterations 40       ;# 20 left 8 overflows after the tree
-set second_route_overflow_limit 20 ;# after the repairs, left to the detailed router (route.tcl)
+set second_route_overflow_limit 20 ;# left to the detailed router by either global route pass (route.tcl)
 set detailed_route_iterations 64
 
 # A diagnostic run (ROUTE_DIAGNOSTIC=1) carries a placement that global

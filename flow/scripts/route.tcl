@@ -81,7 +81,11 @@ proc route_globally {pass {overflow_limit 0}} {
   }
   return $overflow
 }
-set first_overflow [route_globally first]
+# The first route only gives the repairs their parasitics, since the
+# design is routed again in full after them, so it may leave as many
+# overflows as the second. With the trunks on met3 and met4 it left 6, at a
+# pin in a gcell of no capacity on the top edge of an SRAM.
+set first_overflow [route_globally first $second_route_overflow_limit]
 set overflow $first_overflow
 
 # REPAIR ON ROUTED PARASITICS
