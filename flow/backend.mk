@@ -98,7 +98,7 @@ $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds &: $(BACKEND_DIR)/6_final.
 $(BACKEND_DIR)/7_eco.md5: $(BACKEND_DIR)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
-	$(call backend_run,$(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))),eco.tcl,7_eco_route)
+	$(call backend_run,DETAILED_ROUTE_THREADS=$(DETAILED_ROUTE_THREADS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))),eco.tcl,7_eco_route)
 	$(call backend_run,FINISH_DB=$(abspath $(BACKEND_DIR)/7_eco_route.odb) FINISH_NAME=7_eco,finish.tcl,7_eco)
 	$(call backend_run,ECO_STEP=report,eco.tcl,7_eco_report)
 	$(call backend_check_cells,$(BACKEND_DIR)/7_eco.odb,7_eco)

@@ -56,27 +56,10 @@ if {$route_diagnostic} {
   exit
 }
 
-# Cells and nets as they stand before the edits. A net's signature is each
-# of its pins with its cell, master, place and orientation, and the size of
-# its wire, which the resizer's undo of a rejected move may have changed.
-proc net_signature {net} {
-  set wire [$net getWire]
-  set terms [list [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $terms]
-}
+# Cells as they stand before the edits.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set net_before([$net getName]) [net_signature $net]
-  }
 }
 
 # EDITS
@@ -102,71 +85,40 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Every net whose pins changed loses its wires and is routed again, since
-# the detailed router keeps existing wires as they are. Comparing the nets
-# themselves also catches removed buffers and swapped pins: judged by the
-# cells alone, the first ECO round left wires ending where pins had been
-# (DRT-1010, non-orthogonal wires, on 15 nets).
-array set touched {}
+# ROUTE
+# Every signal net loses its wire and the design is routed again in full
+# along its global routes, the changed nets' new ones included. Routing only
+# the changed nets and keeping the other wires failed: the router misreads a
+# kept wire that carries a wire extension (a DEF point with a third value)
+# and refuses the design (DRT-1010, 165 nets in the first ECO round of
+# routing run G), and with the 2,191 such wires of routing run H taken off as
+# well, its first pass counted 541,624 violations, against 46,038 in the
+# first pass of the detailed-route stage's full route, which ended with no
+# markers.
+set cleared 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([info exists net_before($name)] && $net_before($name) eq [net_signature $net])} {
-    continue
-  }
-  set touched($name) $net
-}
-foreach {name net} [array get touched] {
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: [llength $unchanged] cells unchanged, [array size touched] nets to route again"
+puts "eco: [llength $unchanged] cells unchanged, $cleared nets to route again"
 # A few overflows that the detailed router clears may stand, as after the
 # global-route stage's second pass.
 global_route -end_incremental -allow_congestion
 
-# ROUTE
-# The router refuses a net whose kept wire has a non-orthogonal step
-# (DRT-1010): the first ECO round met 166 such steps on nets that kept their
-# pins. Those nets lose their wires too and the router starts again.
+if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+}
 set drc_report $backend_dir/reports/7_eco_drc.rpt
-set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_arguments} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set names {}
-  foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-    lappend names $name
-  }
-  set names [lsort -unique $names]
-  if {$attempt > 2 || ![llength $names]} {
-    error "eco detailed route: $message"
-  }
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $names] nets with non-orthogonal wires lose them, route again"
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-}
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_all_antennas
-  detailed_route {*}$route_arguments
-  incr round
-}
+detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
 
 set markers 0
 if {[file exists $drc_report]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 }
+# Antennas left are counted and not repaired here: a repair round routes
+# again on kept wires, which is what failed above.
 set channel [open $backend_dir/reports/7_eco_router.rpt w]
 puts $channel "router DRC markers: $markers"
 puts $channel "antenna violations: [check_antennas]"
