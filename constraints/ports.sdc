@@ -4,6 +4,10 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+# Set by the test modes, whose clocks come from one timing generator.
+if {![info exists test_clocks_related]} {
+  set test_clocks_related 0
+}
 set core_arrival [at_mean_arrival $core_clock]
 set register_arrival [at_mean_arrival $register_clock]
 
@@ -55,9 +59,18 @@ if {$scan_ports_timed} {
   set_output_delay {*}$register_arrival -max 16.0 [get_ports {scan_out[8]}]
   set_output_delay {*}$register_arrival -min 0.0 [get_ports {scan_out[8]}]
 
-  # scan_en reaches the chains of both clocks.
+  # scan_en reaches the chains of both clocks. The tester drives it against
+  # the core clock's timing. In the test modes the two clocks come from one
+  # timing generator and are related, so that one delay times the reg_clk
+  # chain too. With the functional clocks, which are asynchronous, the
+  # reg_clk chain needs a delay of its own: a second delay in the test modes
+  # would pair the reg_clk budget, which counts from reg_clk's earlier
+  # register mean, with the clk chains, a hold miss of 1.2 ns that no tester
+  # makes (capture mode, routing run G).
   set_input_delay {*}$core_arrival -max 16.0 [get_ports scan_en]
   set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$register_arrival -max 16.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$register_arrival -min 0.0 -add_delay [get_ports scan_en]
+  if {!$test_clocks_related} {
+    set_input_delay {*}$register_arrival -max 16.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$register_arrival -min 0.0 -add_delay [get_ports scan_en]
+  }
 }

@@ -9,6 +9,7 @@ set constraints_dir [file dirname [file normalize [info script]]]
 set core_clock test_clk
 set register_clock test_reg_clk
 set scan_ports_timed 1
+set test_clocks_related 1
 
 source $constraints_dir/clocks.sdc
 

@@ -139,7 +139,7 @@ Every input is sampled on the rising edge of its clock, and every output is driv
    * - ``scan_en``
      - in
      - 1
-     - clk, reg_clk
+     - clk
      - 0 in functional mode
    * - ``scan_in``
      - in
@@ -342,4 +342,4 @@ From edge r:
 Test modes
 ----------
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1, and the nine chains shift from ``scan_in[i]`` to ``scan_out[i]`` on ``clk`` (chains 0 to 7) or ``reg_clk`` (chain 8) at up to 25 MHz. In capture mode ``test_mode`` is 1 and ``scan_en`` is free. With ``test_mode`` at 1 the synchronized resets follow the reset pins directly, and every clock gate is open while ``scan_en`` is 1. In shift and capture the tester must drive ``clk`` and ``reg_clk`` in phase from one 40 ns timing generator, because ``scan_en`` reaches the chains of both clocks and is timed against both.
+In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1, and the nine chains shift from ``scan_in[i]`` to ``scan_out[i]`` on ``clk`` (chains 0 to 7) or ``reg_clk`` (chain 8) at up to 25 MHz. In capture mode ``test_mode`` is 1 and ``scan_en`` is free. With ``test_mode`` at 1 the synchronized resets follow the reset pins directly, and every clock gate is open while ``scan_en`` is 1. In shift and capture the tester must drive ``clk`` and ``reg_clk`` in phase from one 40 ns timing generator, because ``scan_en`` reaches the chains of both clocks. The tester drives ``scan_en`` against ``clk``: its budget counts from the mean clock arrival at the ``clk`` registers, like the other scan pins of chains 0 to 7, and reaches chain 8 through the related test clocks. The layout flow, whose clocks are the asynchronous functional ones, gives ``scan_en`` a second budget against ``reg_clk`` for chain 8 alone.
