@@ -78,6 +78,8 @@ supply-sources: $(PNR_DIR)/2_3_power_grid.odb
 	cat $(BUILD_DIR)/supply_sources.toml
 
 # FULL SIGN-OFF
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_FLAGS ?=
 # Every stage to GDS, the project's own checks and the whole sign-off run on
 # the final database. Each step runs even when an earlier one failed, so the
 # run gives every verdict, and the target fails if any step did. Only the
@@ -99,5 +101,5 @@ signoff:
 	  echo "make signoff: views, routed picture, scan shift and four-state checks on the final database not made, since the back end failed"; \
 	fi; \
 	$(MAKE) check-reset-domains CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
-	$(SIGNOFF) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/full || status=1; \
+	$(SIGNOFF) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	exit $$status
