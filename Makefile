@@ -69,6 +69,16 @@ picture-routed: $(FINAL_ODB)
 	  openroad -gui -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
 	magick $(BUILD_DIR)/layout_routed_full.png -resize 800x -colors 64 runs/layout_routed.png
 
+# CLOCK WIRES
+# Wire length per layer of each clock net on the final database, and the
+# trunk nets that carry register clock pins (flow/scripts/clock_wires.tcl).
+.PHONY: clock-wires
+clock-wires: $(FINAL_ODB)
+	PNR_DIR=$(abspath $(PNR_DIR)) BACKEND_DIR=$(abspath $(BACKEND_DIR)) APPROVED_CELLS=$(abspath $(APPROVED_CELLS)) \
+	  CLOCK_WIRES_DB=$(abspath $(FINAL_ODB)) CLOCK_WIRES_REPORT=$(abspath $(BACKEND_DIR))/reports/clock_wires.rpt \
+	  openroad -no_init -no_splash -exit flow/scripts/clock_wires.tcl > $(BUILD_DIR)/clock_wires.log 2>&1
+	tail -1 $(BACKEND_DIR)/reports/clock_wires.rpt
+
 # IR DROP FEED POINTS
 # Prints the met5 strap ends at the west and east edges for power.sources in
 # signoff/apatite_tts.toml, which holds a copy of this output.

@@ -111,14 +111,24 @@ if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
 }
 set drc_report $backend_dir/reports/7_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+# As in the detailed-route stage, whose full route left 172 nets over the
+# antenna rule in routing run G and none after two rounds: diodes, and the
+# router again in the same session, on the wires that it has just laid.
+set round 0
+while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < 2} {
+  repair_all_antennas
+  detailed_route {*}$route_arguments
+  incr round
+}
 
 set markers 0
 if {[file exists $drc_report]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 }
-# Antennas left are counted and not repaired here: a repair round routes
-# again on kept wires, which is what failed above.
 set channel [open $backend_dir/reports/7_eco_router.rpt w]
 puts $channel "router DRC markers: $markers"
 puts $channel "antenna violations: [check_antennas]"
