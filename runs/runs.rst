@@ -156,3 +156,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 1 antenna
      - 498,388
      - 2026-12-20-routing.rst
+   * - release run I, make signoff from a clean checkout
+     - 26bd44d
+     - ECO, fill, GDS, views; full sign-off (26 passed; open: slack, clocks, electrical)
+     - -8.149 (sign-off, extracted); -0.566 before the ECO round
+     - -2058.99 (ECO stage report); -5.801 before
+     - +0.093 (every mode meets)
+     - 6 in the first pass, 0 in the second
+     - 0 router markers, 0 antennas; DRC and LVS pass
+     - 499,074
+     - 2026-12-20-release.rst

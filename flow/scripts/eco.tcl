@@ -63,8 +63,31 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
+# The repairs are those of the global-route stage, on global-route
+# parasitics from a full global route of the routed placement, and the
+# design is then routed again in full. Made on the extraction's parasitics,
+# the repairs of release run I saw each new net through a wire-load model
+# without wire (EST-0027): they put clkbuf_1 cells on 0.23 pF wires, and
+# after routing setup read -8.149 ns against -0.566 ns before them. The
+# global router reads kept wires as routes and left pins without one
+# (EST-0026), on which repair_design stopped (RSZ-0074), so every signal
+# wire goes first. An incremental route around the repairs stopped with
+# GRT-0232, as in the global-route stage of the second back-end run.
 remove_fillers
-global_route -start_incremental
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+foreach layer [array names route_adjustment] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts [format "global-route parasitics: setup %.3f ns at %s, hold %.3f ns at %s" \
+  [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -86,8 +109,8 @@ foreach inst $unchanged {
 }
 
 # ROUTE
-# Every signal net loses its wire and the design is routed again in full
-# along its global routes, the changed nets' new ones included. Routing only
+# Every signal net, its wire taken off above, is routed again in full along
+# its global route, the changed nets' new ones included. Routing only
 # the changed nets and keeping the other wires failed: the router misreads a
 # kept wire that carries a wire extension (a DEF point with a third value)
 # and refuses the design (DRT-1010, 165 nets in the first ECO round of
@@ -95,17 +118,10 @@ foreach inst $unchanged {
 # well, its first pass counted 541,624 violations, against 46,038 in the
 # first pass of the detailed-route stage's full route, which ended with no
 # markers.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
 puts "eco: [llength $unchanged] cells unchanged, $cleared nets to route again"
 # A few overflows that the detailed router clears may stand, as after the
 # global-route stage's second pass.
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
