@@ -154,7 +154,7 @@ Against run G, the capture-mode hold misses are gone (the single scan_en budget)
 ECO round on global-route parasitics
 ------------------------------------
 
-The ECO script was changed after run I (commit below this record's): every signal wire is taken off first, a full global route of the routed placement gives the repairs their parasitics, and the resizer keeps them for the nets that it changes; then the locked legalization, a second full global route, the full detailed route and the antenna rounds. Two intermediate versions stopped and were not kept: a global route over the kept wires left pins without a route (``EST-0026``), and ``repair_design`` stopped on one (``RSZ-0074``); an incremental route around the repairs stopped with ``GRT-0232``, as in the second back-end run. The kept version ran on a copy of run I's filled detailed-route database (``6_final.odb``) at 8 threads and detailed routing at 10, beside the sign-off run:
+The ECO script was changed after run I (commit 8525927): every signal wire is taken off first, a full global route of the routed placement gives the repairs their parasitics, as in the global-route stage; then the locked legalization, a second full global route, the full detailed route and the antenna rounds. Two intermediate versions stopped and were not kept: a global route over the kept wires left pins without a route (``EST-0026``), and ``repair_design`` stopped on one (``RSZ-0074``); an incremental route around the repairs stopped with ``GRT-0232``, as in the second back-end run. The kept version ran on a copy of run I's filled detailed-route database (``6_final.odb``) at 8 threads and detailed routing at 10, beside the sign-off run:
 
 .. code-block:: text
 
