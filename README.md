@@ -8,7 +8,7 @@ The picture is the routed and filled final database of release run I (runs/2026-
 
 ## Targets and results
 
-The design is **not signed off**. Release run I is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit 26bd44d with an empty HOME (3 hours 15 minutes): synthesis, placement, clock tree, global and detailed routing (0 router markers), the ECO round (0 router markers, 0 antenna violations), fill and GDS, the hand-off views at ss, tt and ff, the routed picture, the own scan-shift, four-state and reset-domain checks on the final database (all pass), and the full `signoff run` in func, shift and capture at every corner. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: record; open: slack, clocks, electrical`. DRC and LVS pass; hold meets in every mode at every corner, and the port registers are within the 0.5 ns tolerance. Record failed only on its pending row, which the run's own `--record` had made stale; the row is removed and runs/signoff.csv holds the run's figures. The setup miss of -8.149 ns comes from the ECO round, whose repairs timed their new nets by wire-load models on the extraction's parasitics; the routed design before the round read -0.566 ns. Figures come from run I unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 26bd44d (`.ci/run` in a clean clone, 25 minutes 38 seconds, beside other runs) passed every step: function checks with coverage and mutants, placement, the approved-cell and floorplan checks, `signoff --early` and the reset-domain check.
+The design is **not signed off**. Release run I is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit 26bd44d with an empty HOME (3 hours 15 minutes): synthesis, placement, clock tree, global and detailed routing (0 router markers), the ECO round (0 router markers, 0 antenna violations), fill and GDS, the hand-off views at ss, tt and ff, the routed picture, the own scan-shift, four-state and reset-domain checks on the final database (all pass), and the full `signoff run` in func, shift and capture at every corner. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: record; open: slack, clocks, electrical`. DRC and LVS pass; hold meets in every mode at every corner, and the port registers are within the 0.5 ns tolerance. Record failed only on its pending row, which the run's own `--record` had made stale; the row is removed and runs/signoff.csv holds the run's figures. The setup miss of -8.149 ns comes from the ECO round, whose repairs timed their new nets by wire-load models on the extraction's parasitics; the routed design before the round read -0.566 ns. Figures come from run I unless the row names another run. The design is flat, so the sign-off's own timing is the flat timing of the block, and no separate flat-timing script exists. The CI run of commit 8525927 (`.ci/run` in a clean clone with an empty HOME, 28 minutes 18 seconds, beside other runs) passed every step: function checks with coverage and mutants, placement, the approved-cell and floorplan checks, `signoff --early` and the reset-domain check.
 
 | target | limit | measured | from |
 |---|---|---|---|
