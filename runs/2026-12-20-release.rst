@@ -167,3 +167,13 @@ The ECO script was changed after run I (commit 8525927): every signal wire is ta
        final | 2 | 6 | 0 | +0.0% | 0.101 | 0.000 | ...               (repair_timing -hold)
    eco: 103349 cells unchanged, 49109 nets to route again
    second global route: 15 overflows
+   detailed route: 0 violations after the full route; 428 nets over the antenna rule, 3 after the diodes and the router's second pass
+   stage 7_eco
+   setup WNS func ss_100C_1v60: -0.450 ns
+   setup TNS func ss_100C_1v60: -3.473 ns
+   worst hold slack func ff_n40C_1v95: 0.049 ns
+   cells: 53433, cell area: 502547 um2
+   router DRC markers: 0
+   antenna violations: 3
+
+The round finished at 20:54 and its fill and GDS with it (``finish.tcl``); the figures are the ECO stage's own report, with extraction at both corners, and not a sign-off run, which was not made on this database. Against run I's ECO round, setup reads -0.450 ns in place of -8.149 ns, and against the detailed-route stage's -0.566 ns it gained 0.116 ns; the worst path is again a west-edge input register (``g_port[2].u_buffer_manager.input_data[1]``) to ``u_route_lookup.route_port[4]``. The stage's electrical report lists 956 violating lines, not broken down. Three antenna violations are left after one round of diodes, where the loop allows two; why the second round did not run was not looked into. This round is the ECO of the next ``make signoff``.
