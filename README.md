@@ -37,7 +37,7 @@ Closed: the specification, interface and review table (doc/, R1 to R20), the ful
 
 Open, each with its record:
 
-- setup in func at ss: -8.149 ns from the ECO round of run I, whose repairs ran on the extraction's parasitics and saw their own new nets without wire. The ECO script now repairs on global-route parasitics after a full global route and routes the design again in full (runs/2026-12-20-release.rst says how far that version has run); the routed design before the round read -0.566 ns, on west-edge input registers to the route lookup;
+- setup in func at ss: -8.149 ns from the ECO round of run I, whose repairs ran on the extraction's parasitics and saw their own new nets without wire. The ECO script now repairs on global-route parasitics after a full global route and routes the design again in full (on run I's routed database it reads -0.450 ns after its full route, by the stage's own report with extraction at both corners, with 3 antenna violations left; no sign-off run has been made on it, runs/2026-12-20-release.rst); the routed design before the round read -0.566 ns, on west-edge input registers to the route lookup;
 - clock slew at tt (288.79 ps against 150 ps) and slews and capacitance at ss (signoff/pending): the level-5 clock trunks reach their leaf buffers over up to 1 by 1.4 mm without a buffer on the wire (0.669 ns at ss), and `-distance_between_buffers 400` did not change that; the ECO round's own buffers add the worst electrical misses;
 - placed timing swings between placements by about 1 ns in the buffer managers' read paths (runs/2026-12-20-placement.rst);
 - the two surviving mutants, for which no stimulus at the ports was found (runs/2026-12-20-function.rst).
