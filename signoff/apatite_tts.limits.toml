@@ -84,6 +84,12 @@ modes = ["func", "shift", "capture"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 6530000.0
+max = 6544000.0
+
 # THROUGHPUT AND LATENCY
 [[goal]]
 figure = "bench_port_mbps"
