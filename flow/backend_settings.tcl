@@ -71,6 +71,7 @@ if {$route_diagnostic} {
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
+set antenna_rounds 3            ;# diodes and the router again, after detailed routing
 set sram_lef_dir $backend_dir/lef
 
 # The SRAM read-data nets are dont_touch from placement on, so that no buffer
@@ -79,8 +80,11 @@ set sram_lef_dir $backend_dir/lef
 # The repair's own incremental route stopped with GRT-0232 on the few
 # overflows that the global-route stage leaves to the detailed router, so it
 # may keep them too.
-proc repair_all_antennas {} {
+proc repair_all_antennas {{iterations 0}} {
   global diode_cell antenna_iterations antenna_ratio_margin
+  if {$iterations == 0} {
+    set iterations $antenna_iterations
+  }
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -88,7 +92,7 @@ proc repair_all_antennas {} {
       lappend held $net
     }
   }
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+  repair_antennas $diode_cell -iterations $iterations -ratio_margin $antenna_ratio_margin -allow_congestion
   foreach net $held {
     $net setDoNotTouch 1
   }

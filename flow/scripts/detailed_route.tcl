@@ -15,8 +15,8 @@ set drc_report $backend_dir/reports/5_2_route_drc.rpt
 set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_arguments
 set round 0
-while {[check_antennas -report_file $backend_dir/reports/5_2_route_antennas.rpt] > 0 && $round < 2} {
-  repair_all_antennas
+while {[check_antennas -report_file $backend_dir/reports/5_2_route_antennas.rpt] > 0 && $round < $antenna_rounds} {
+  repair_all_antennas 1
   detailed_route {*}$route_arguments
   incr round
 }

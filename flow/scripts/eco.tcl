@@ -123,6 +123,14 @@ puts "eco: [llength $unchanged] cells unchanged, $cleared nets to route again"
 # global-route stage's second pass.
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
+# GLOBAL-ROUTE ANTENNAS
+# As in the global-route stage. Without this step the full route of the
+# reworked round left 428 nets over the antenna rule, and two rounds of
+# diodes after it left 3.
+repair_all_antennas
+check_placement
+global_connect
+
 if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
 }
@@ -131,12 +139,11 @@ set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_rou
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# As in the detailed-route stage, whose full route left 172 nets over the
-# antenna rule in routing run G and none after two rounds: diodes, and the
-# router again in the same session, on the wires that it has just laid.
+# Diodes and the router again in the same session, on the wires that it has
+# just laid. The repair takes one iteration on detailed routes (GRT-0121).
 set round 0
-while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < 2} {
-  repair_all_antennas
+while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < $antenna_rounds} {
+  repair_all_antennas 1
   detailed_route {*}$route_arguments
   incr round
 }
