@@ -1295,6 +1295,88 @@ module apatite_tts_tb;
       end
   endtask
 
+  // PUSH BESIDE POP
+  // A list holds one-word frames behind a closed gate, and one more header is timed to be stored in the cycle
+  // that the head frame is read, as the frame behind the head is granted. The frames then leave back to back,
+  // and the new one as soon as its latency allows. At depth 2 the new frame goes once to the same output and
+  // once to another, so a request posted for it from a stale entry shows as an idle cycle or as a frame at
+  // the wrong output.
+  task automatic push_beside_pop();
+    int open_delay;
+    int read_lead;
+
+    // A header is stored 2 cycles after it is sampled, and a word leaves 4 cycles after its read.
+    read_lead = 6;
+
+    write_rows(5, 1, 32'h0000_0000);
+    write_rows(6, 1, '1);
+
+    // time code to the head word at its output
+    begin
+      apatite_frame probe;
+      send_time_code(5);
+      probe = send_frame(0, 0, 8'd1, 1);
+      wait_cycles(12);
+      send_time_code(6);
+      wait_frame(probe, 100);
+      open_delay = probe.tx_header_cycle - last_time_code;
+      $display("push beside pop: head word out %0d cycles after the time code", open_delay);
+    end
+
+    for (int channel = 0; channel < PORTS * VC_COUNT; channel++)
+      for (int depth = 1; depth < VC_ENTRIES; depth++)
+        for (int variant = 0; variant < (depth == 2 ? 2 : 1); variant++) begin
+          apatite_frame stored[$];
+          apatite_frame fresh;
+          int p;
+          int v;
+          int o;
+          int start;
+          int opening;
+          int follow;
+
+          p = channel / VC_COUNT;
+          v = channel % VC_COUNT;
+          o = (channel + depth) % PORTS;
+          send_time_code(5);
+          for (int i = 0; i < depth; i++)
+            stored.push_back(send_frame(p, v, 8'(o + 1), 1, i % 2 == 0 ? 2'b01 : 2'b10));
+          start = cycle;
+          while (lane_queue[p].size() > 0 && cycle < start + 100)
+            wait_cycles(1);
+          wait_cycles(6);
+
+          // gate opening and new header at planned cycles
+          opening = cycle + 4;
+          time_code_after = 6;
+          time_code_cycle = opening;
+          fresh = make_frame(p, v, 8'((o + variant) % PORTS + 1), 1);
+          fresh.next_rx_cycle = opening + open_delay - read_lead;
+          lane_queue[p].push_back(fresh);
+          wait_frame(fresh, 100);
+          foreach (stored[i])
+            wait_frame(stored[i], 100);
+          if (fresh.state != FRAME_DONE || stored[0].state != FRAME_DONE)
+            continue;
+
+          check(fresh.rx_cycles[0] + read_lead == stored[0].tx_cycles[$],
+                $sformatf("depth %0d: %s stored %0d cycles from the read of %s", depth, fresh.name(),
+                          fresh.rx_cycles[0] + read_lead - stored[0].tx_cycles[$], stored[0].name()));
+          foreach (stored[i])
+            check(stored[i].state == FRAME_DONE && stored[i].tx_header_cycle == stored[0].tx_header_cycle + i,
+                  $sformatf("depth %0d: %s left %0d cycles after the head of its list, not %0d", depth,
+                            stored[i].name(), stored[i].tx_header_cycle - stored[0].tx_header_cycle, i));
+
+          // one cycle later at another output
+          follow = stored[0].tx_header_cycle + depth + variant;
+          if (follow < fresh.rx_cycles[0] + LATENCY)
+            follow = fresh.rx_cycles[0] + LATENCY;
+          check(fresh.tx_header_cycle == follow,
+                $sformatf("depth %0d: %s left %0d cycles after the head of its list, not %0d", depth, fresh.name(),
+                          fresh.tx_header_cycle - stored[0].tx_header_cycle, follow - stored[0].tx_header_cycle));
+        end
+  endtask
+
   task automatic test_streams();
     reset_core_and_port();
     downstream_all(24);
@@ -1388,6 +1470,8 @@ module apatite_tts_tb;
         void'(send_frame(p, random_range(0, VC_COUNT - 1), 8'd3, random_range(1, 8)));
     wait_traffic(1000);
     lane_interleave[3] = 0;
+
+    push_beside_pop();
     finish_test();
   endtask
 
