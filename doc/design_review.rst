@@ -148,3 +148,58 @@ These cases were also worked through and found to close. Each is derived again i
 - static IR drop, about 10 mV of 54 mV with a grid at the stock pitch
 
 Later work that changes the architecture goes through the same review, and its findings are added to this table.
+
+West region of 350 um
+---------------------
+
+The west region between the core's west edge and the macro field was narrowed from 700 um to 350 um, with the outline unchanged, and the Floorplan text on which logic sits in which region was rewritten. We reviewed that change against the statement of work and the rest of the specification. The figures below are in core coordinates at the frozen outline of 3105.00 x 2069.92 um unless the specification's plan outline is named. The change rests on global-route figures only, and the rows below are open until a routed run of this floorplan exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R21
+     - The 350 um region is judged at global route (ingress lookup -0.094 ns, frame lists -0.077 ns, SRAM write +0.017 ns, register file +0.086 ns, WNS -0.094 ns at ss), while the Macro field text compares it with run I after detailed routing. From global to detailed route, run I lost 0.242 ns on the ingress lookup, 0.241 ns on the SRAM write and 0.072 ns on the frame lists. The same losses give about -0.34, -0.22 and -0.15 ns after routing, so the setup target at ss is still missed. The register file class fell by 0.592 ns. Its read-back of the route table is a true single-cycle path, because ``command_address`` and ``command_valid`` load at one edge from a one-cycle ``access_request`` and ``access_read_data`` is captured at the next, so no exception can relieve it.
+     - serious
+     - None in this change. The floorplan is routed through detailed routing and the ECO round before the specification claims a gain, and the routed figure of each path class goes into the run record. The Macro field text then quotes both floorplans at the same stage.
+     - a detailed-route run of this floorplan with ``report_path_classes``
+     - open
+   * - R22
+     - The rewritten regions put the input and write data registers at the west pins and the route lookup and write pointers in the east region. The input register then reaches the table over at least 1.79 mm, and about 2.5 mm for ports 0 and 3, whose rows lie 700 to 750 um from centre height. The write address of a west buffer runs from ``word_vc`` at the west pins to the write pointers and back across the field to ``addr0`` at the macro's west end, about 1.8 mm out and 1.44 mm back. At the specification's 1.3 ns per mm that is about 3.3 ns and 4.2 ns of wire, where Timing budgets allows 1.0 mm and 1.1 mm (1.3 ns and 1.4 ns). The Macro field text says that both crossings are 350 um shorter, but the return leg is the field's width and did not change. Each header's control now crosses the field three times (address out, write control back, read data out), where the statement of work's known risks count two crossings.
+     - serious
+     - The Pipeline and Timing budgets tables are brought to the regions as placed, with these distances and the S1 to S2 estimate raised to about 9 to 10 ns. The Macro field text says that only the outbound leg is shorter. If the routed run of R21 misses on these classes, the write pointers and write address select of each port are the next logic to place beside its row's write pins, since the read side takes them through ``visible_pointer`` one register later and the credit check feeds the ``rx_credit`` registers that R23 moves to the west pins.
+     - the specification, the routed run of R21
+     - open
+   * - R23
+     - The ``rxP_credit`` row of Timing budgets gives its inside path as a credit register beside the pin, but the rewritten text puts the credit logic in the east region. ``rx_credit`` drives the pin with no logic, so it is a port register at least 1.79 mm from its pin and about 2.5 mm for ports 0 and 3. Of the 6.93 ns inside budget 0.466 ns was left at global route, and run I's classes lost up to 0.242 ns from global to detailed route.
+     - minor
+     - The 32 ``rx_credit`` registers are placed beside their pins, so that the long wire falls into the path from ``credit_issue``, which has the whole stage. If they stay in the east region, the row states the wire and the routed slack.
+     - the routed run of R21, sign-off port budgets
+     - open
+   * - R24
+     - Clock trees still places the ``clk`` pin at about x = 1418 um, near the middle of the south edge, so that its trunk rises through the column channel to all four rows. The pin follows the column channel, now at about x = 1068 um, 484 um west of the middle of the 3105 um core. Nearly every clk sink is east of the field, and the tree builder roots the tree at the centre of its sinks, so the trunk does not rise through the channel at all.
+     - minor
+     - The text gives the pin at about x = 1068 um and states that the channel carries only the SRAM leaves of the west column. The wire from the pin's buffer to the root and its slew are read from the next clock tree report, since a trunk of this tree already had 0.92 ns of slew at ss in run I.
+     - the specification, the clock tree report of the routed run
+     - fixed in the specification
+   * - R25
+     - The Macro field table still gives the schedule SRAM at x 2206.2, which was one channel east of the old field. The flow places it 200 um from the core's east edge, which is x 2350.2 at the plan outline and x 2435.24 at the frozen one, and with the field moved west the table now shows a position that follows neither rule.
+     - minor
+     - The table gives x 2350.2 at the plan outline, as the text below it explains.
+     - the specification
+     - fixed in the specification
+
+These parts of the change were worked through and hold:
+
+- The outline and 46% utilization are unchanged, and the west region keeps 345 um of rows beside the macro keep-out for the input and write data registers.
+- The SRAM top edges, the 70 um channels, the 71.9 um strips, the keep-outs, the taps, the soft and partial blockages and the read registers all follow from ``west_region`` in the floorplan script, and the floorplan check reads the same setting.
+- The field moves by 761 sites, so the met2 alignment of the macro pins is unchanged, and 44 of the 107 met4 signal pins of each buffer land on a met4 track against 42 before.
+- The west and east pins keep their rows and their 9.1 um pitch. The north pins spread over 1318.8 um at the frozen outline, or 15.3 um apart. The time-code pins now lie at the west end of that span, about 1.5 mm from the slot unit below the schedule SRAM, which is about 2 ns of wire in their 6.23 ns budget.
+- The IR-drop estimate stays conservative. The west column's centre is at 22% of a strap, where a load sees 0.173 of the strap's resistance instead of the 0.25 taken for the middle. Cell current held in the east region sees 0.132 of it against the 0.125 taken for current spread along the strap, which moves the limit on cell power from about 0.95 W to 0.92 W. Run I measured 0.37%.
+- Global routing reported no overflow in either pass, and the nets that cross the field are no longer than in run I, so no new congestion or antenna exposure is expected.

@@ -464,27 +464,29 @@ The buffer SRAMs form a field of 2 columns by 4 rows in the middle of the core. 
      - y (core)
      - orientation
    * - buffers of row 0 (input 0)
-     - 700.0 and 1453.1
+     - 350.0 and 1103.1
      - 71.9
      - R0
    * - buffers of row 1 (input 1)
-     - 700.0 and 1453.1
+     - 350.0 and 1103.1
      - 558.5
      - MX
    * - buffers of row 2 (input 2)
-     - 700.0 and 1453.1
+     - 350.0 and 1103.1
      - 1045.0
      - R0
    * - buffers of row 3 (input 3)
-     - 700.0 and 1453.1
+     - 350.0 and 1103.1
      - 1531.5
      - MX
    * - schedule SRAM
-     - 2206.2
+     - 2350.2
      - 1550.6
      - MX
 
-The positions are lower-left corners before the flow snaps the rows so that the pins on the macros' top and bottom edges land on routing tracks. The field is 1436.2 um wide (x 700.0 to 2136.2). The west region is 700 um wide and the east region 893.8 um. The stack is 4 x 416.54 + 3 x 70 = 1876.2 um tall, which leaves 71.9 um strips to the south and north. The stack needs at least 40 um strips, or 1956.2 um of core height, so the floorplan holds for any cell area above about 173,000 um2.
+The positions are lower-left corners before the flow snaps the rows so that the pins on the macros' top and bottom edges land on routing tracks. The field is 1436.2 um wide (x 350.0 to 1786.2). The west region is 350 um wide and the east region 1243.8 um. The stack is 4 x 416.54 + 3 x 70 = 1876.2 um tall, which leaves 71.9 um strips to the south and north. The stack needs at least 40 um strips, or 1956.2 um of core height, so the floorplan holds for any cell area above about 173,000 um2.
+
+The plan gave the west region 700 um. Global placement left it nearly empty in every run, because the ingress logic shares most of its nets with the frame lists, the read sides and the schedulers, so the placer put it in the east region with them. Each header then crossed the west region and the field to the route lookup, and each write crossed the field back to the west column's write pins. These were the two worst classes of path after routing in release run I (-0.566 ns and -0.526 ns at ss). With the west region at 350 um, the path from the west pins to the lookup is 350 um shorter, while the return to the west column's write pins still crosses the field's width. The east region then has room for the logic beside the field. At global route the ingress lookup class improved from -0.324 to -0.094 ns and the SRAM write class from -0.285 to +0.017 ns, against the same stage of run I. The routed figures are in the run record. Placements that held the ingress logic in the west region by fences or fixed seeds missed timing by more (runs/2026-12-20-ingress.rst).
 
 The pin sides of the buffer SRAM, read from its LEF (R13):
 
@@ -524,8 +526,8 @@ Rows alternate R0 and MX. The read-data edges of rows 0 and 1 face each other in
 
 Regions and channels:
 
-- The west region holds the input registers, the route lookup at centre height, and the write sides and credit outputs of the buffer managers, each port at the height of its row.
-- The east region holds the read arbiters at the east end of each row, the schedulers, the crossbar and output registers and the credit inputs. The slot unit, register file and register port are in its north-east corner.
+- The west region holds the input registers and the lookup registers that drive each port's write data, at the height of its row.
+- The east region holds the route lookup at centre height, the write pointers, credit logic and read arbiters of each row, the schedulers, the crossbar and output registers and the credit inputs. The slot unit, register file and register port are in its north-east corner. The route table is written and read back by the register file, and held in the west region it put 2 mm between the table and the register file's read register.
 - The channels between macro rows and the central column channel are 70 um wide. With a 5 um keep-out around each macro, a channel keeps 60 um of rows (22 rows).
 - Soft blockages, 70 um deep, cover both mouths of each channel. They keep region logic out of the channels while the resizer can still place buffers there.
 - During global placement, partial blockages hold the channel between rows 1 and 2 and the column channel to 20% cell density and the channel between rows 2 and 3 to 30%. Without them the placer packed the channels and global routing overflowed along them. The channel between rows 0 and 1 has no limit, because a limit there cost setup in the read paths of ports 0 and 1. The blockages are removed before legalization.
@@ -563,7 +565,7 @@ Pins
    * - north
      - ``tc_valid``, ``tc_value``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - 86
-     - over the east region (893.8 um), 10.4 um pitch, met2
+     - over the east region (1243.8 um), 14.5 um pitch, met2
    * - south
      - ``clk``, ``rst_n``, ``lane_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 23
@@ -609,7 +611,7 @@ Drops add through a hierarchy, and a limit on the drop at a cell has to be divid
 Clock trees
 -----------
 
-``clk`` has one tree. Its pin is on the south edge below the central column channel (about x = 1418 um in core coordinates), near the middle of the edge, so that the trunk can rise through that channel to all four rows without crossing a macro. The clock pins of the SRAMs (``clk0`` on the west side of each buffer, ``clk1`` on its read edge) are sinks of the same tree and are balanced with the register leaves. The tree is built from ``clkbuf`` cells, which keep rise and fall close and the falling edge at the SRAMs near mid-cycle, as the half-cycle read needs. Port budgets count from the mean clock arrival at the registers, so the port registers are kept close to that mean.
+``clk`` has one tree. Its pin is on the south edge below the central column channel (about x = 1068 um in core coordinates). The tree builder roots the tree at the centre of its sinks, nearly all of which are east of the field, so the column channel carries only the branches to the SRAM clock pins and to the west region. The clock pins of the SRAMs (``clk0`` on the west side of each buffer, ``clk1`` on its read edge) are sinks of the same tree and are balanced with the register leaves. The tree is built from ``clkbuf`` cells, which keep rise and fall close and the falling edge at the SRAMs near mid-cycle, as the half-cycle read needs. Port budgets count from the mean clock arrival at the registers, so the port registers are kept close to that mean.
 
 ``reg_clk`` has a separate small tree at the north, from its pin over the east region to the register port's reg_clk flops.
 

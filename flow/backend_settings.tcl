@@ -43,6 +43,14 @@ set port_register_move_distance 100.0 ;# um to the nearest register of the leaf 
 # 1.9 ns slews, against 0.2 kohm on met3.
 set clock_estimate_layer met2
 
+# REPAIR MARGINS
+# Repairs on global-route estimates keep this share of the slew and
+# capacitance limits in hand, in percent. Routing, extraction and the antenna
+# diodes added later took 956 pins over a limit in the reworked ECO round,
+# where the repairs had none.
+set repair_slew_margin 20
+set repair_cap_margin 20
+
 # ROUTING
 # Capacity kept free on each layer for the detailed router, read by the
 # router only and never by the placer. The channels between the SRAM rows
@@ -226,8 +234,10 @@ proc report_stage {stage} {
   puts $channel [format "cells: %d, cell area: %.0f um2" $cell_count $cell_area]
   set router_report $backend_dir/reports/${stage}_router.rpt
   if {[file exists $router_report]} {
-    puts -nonewline $channel [exec cat $router_report]
+    puts $channel [exec cat $router_report]
   }
+  puts $channel "setup slack by path class, func $slow_corner:"
+  puts $channel [report_path_classes -scenes $slow_corner]
   close $channel
   puts [exec cat $report]
 

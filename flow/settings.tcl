@@ -54,7 +54,7 @@ set utilization 0.46
 set utilization_tolerance 0.01
 set aspect_ratio 1.5            ;# width over height
 set core_margin 10.0            ;# die beyond the core, for pins
-set west_region 700.0           ;# core edge to the macro field
+set west_region 350.0           ;# core edge to the macro field
 set channel 70.0
 set outer_strip 40.0
 set macro_keepout 5.0
@@ -142,4 +142,47 @@ proc restrict_to_approved_cells {} {
     }
   }
   puts "dont_use: $count cells"
+}
+
+# PATH CLASSES
+# Worst setup slack of each class of path, for the stage reports.
+set path_classes {
+  "ingress lookup"         {-to {*u_route_lookup.route_*/D}}
+  "sram write"             {-to {*u_buffer_sram_*/addr0* *u_buffer_sram_*/din0* *u_buffer_sram_*/wmask0* *u_buffer_sram_*/csb0 *u_buffer_sram_*/web0}}
+  "sram read"              {-to {*u_buffer_manager.read_data_*/D}}
+  "read register to east"  {-to {tx*}}
+  "credit outputs"         {-to {rx*_credit*}}
+  "frame lists"            {-to {*u_frame_list.*/D}}
+  "grant"                  {-to {*u_egress_scheduler.*/D}}
+  "crossbar"               {-to {u_crossbar.*/D}}
+  "slot unit"              {-to {u_slot_unit.*/D *u_schedule_sram*/addr1* *u_schedule_sram*/csb1}}
+  "register file"          {-to {u_register_file.*/D}}
+}
+
+proc report_path_classes {args} {
+  global path_classes
+  set lines {}
+  foreach {name selection} $path_classes {
+    lassign $selection option patterns
+    set pins {}
+    foreach pattern $patterns {
+      if {[string match */* $pattern]} {
+        set pins [concat $pins [get_pins -quiet $pattern]]
+      } else {
+        set pins [concat $pins [get_ports -quiet $pattern]]
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "path class $name matches no pin"
+    }
+    set paths [find_timing_paths $option $pins -path_delay max -sort_by_slack {*}$args]
+    if {[llength $paths] == 0} {
+      lappend lines [format "%-24s %6d pins  unconstrained" $name [llength $pins]]
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend lines [format "%-24s %6d pins  %8.3f ns  %s" $name [llength $pins] $slack \
+      [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  }
+  join $lines \n
 }

@@ -88,7 +88,7 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 estimate_parasitics -global_routing
 puts [format "global-route parasitics: setup %.3f ns at %s, hold %.3f ns at %s" \
   [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -221,6 +221,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay max -group_path_count 200 -format end -digits 3 \
   > $pnr_dir/reports/3_3_place_endpoints.rpt
+set channel [open $pnr_dir/reports/3_3_place_classes.rpt w]
+puts $channel [report_path_classes]
+close $channel
 
 set registers_report $pnr_dir/reports/3_3_place_registers.rpt
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \

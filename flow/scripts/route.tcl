@@ -99,7 +99,7 @@ set overflow $first_overflow
 if {!$route_diagnostic} {
   estimate_parasitics -global_routing
   repair_clock_nets
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
