@@ -33,6 +33,8 @@ set clock_sink_cluster 20
 set clock_cluster_diameter 60
 set clock_gate_cluster 8
 set clock_gate_cluster_diameter 150
+set clock_cluster_unbalance 0.9 ;# largest share of a region's leaves on one branch
+set clock_port_reach 600.0      ;# port buffer to a tree root, um, beyond which a second buffer goes halfway
 set hold_margin 0.1
 set port_register_skew 0.15     ;# from the registers' mean insertion delay, ns
 set port_register_leaf_load 3   ;# port registers moved onto one leaf net
@@ -42,6 +44,14 @@ set port_register_move_distance 100.0 ;# um to the nearest register of the leaf 
 # trunks on met2: a 1.4 mm net with 13 leaf buffers had 5 kohm and gave
 # 1.9 ns slews, against 0.2 kohm on met3.
 set clock_estimate_layer met2
+
+# Sign-off holds register clock pins to 150 ps at tt and every pin to the
+# SDC's 0.5 ns at ss. The stage meets this by the spread of each clock net's
+# loads (half perimeter, um), which global-route estimates at tt followed
+# within 10% of sign-off on release run I.
+set clock_leaf_span 200.0       ;# net with register clock pins
+set clock_trunk_span 300.0      ;# net of clock buffers
+set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 left 23 global-route overflows
 
 # REPAIR MARGINS
 # Repairs on global-route estimates keep this share of the slew and

@@ -53,10 +53,17 @@ puts "sram clock pins held off the tree: [llength $sram_clock_pins]"
 # registers' arrival over 1.7 ns, so the gate clusters are bounded here.
 # No non-default rule, since such rules stopped repair (ODB-0445) and
 # global routing (GRT-0183) on clock nets.
+# By default the tree builder gives each branch at most 60% of its region's
+# leaves. With the macro field in the middle that paired the west edge with
+# the row channels, and four level-5 trunks reached leaves at the west edge
+# and north of the SRAMs 0.9 to 1.7 mm from their buffers, which stood in the
+# channel between rows 0 and 1. A looser share lets the branches follow the
+# placement.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -clustering_unbalance_ratio $clock_cluster_unbalance \
   -apply_ndr none -repair_clock_nets
 
 # CLOCK PORT BUFFERS
@@ -71,6 +78,39 @@ foreach port [list $core_clock $register_clock] {
   insert_buffer -buffer_cell $clock_root_buffer -net [get_nets $port] -location [list $x $y] \
     -buffer_name ${port}_port_buffer
 }
+
+# The port buffer's net still ran 1.2 and 2.3 mm to the roots of the
+# register and clock gate trees, with 0.7 ns slews at both roots at ss. A
+# second buffer halfway along each such branch is common to every sink below
+# that root.
+set relays 0
+foreach port [list $core_clock $register_clock] {
+  foreach load [[[$block findBTerm $port] getNet] getITerms] {
+    set net [[[$load getInst] findITerm X] getNet]
+    set driver_box [[[$load getInst] findITerm X] getBBox]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set distance [expr {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])}]
+      if {$distance <= $clock_port_reach * $dbu} {
+        continue
+      }
+      set name ${port}_port_relay[incr relays]
+      set relay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+      set relay_net [odb::dbNet_create $block ${name}_net]
+      $relay_net setSigType CLOCK
+      $iterm disconnect
+      [$relay findITerm A] connect $net
+      [$relay findITerm X] connect $relay_net
+      $iterm connect $relay_net
+      $relay setLocation [expr {([$box xCenter] + [$driver_box xCenter]) / 2}] [expr {([$box yCenter] + [$driver_box yCenter]) / 2}]
+      $relay setPlacementStatus PLACED
+    }
+  }
+}
+puts "clock port relays: $relays"
 
 # SRAM LEAVES
 # Each SRAM clock pin joins the ungated leaf net that clocks the register
@@ -97,6 +137,11 @@ proc ungated_leaf_nets {net} {
     return [list $net]
   }
   return [concat {*}[lmap child $below {ungated_leaf_nets $child}]]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
 }
 
 foreach entry $sram_clock_pins {
@@ -136,8 +181,12 @@ foreach entry $sram_clock_pins {
 # the signal layers. The tree builder hangs a register or two straight on
 # some trunk nets, and the routed tree of the fourth back-end run had 20 such
 # trunks, up to 1.4 mm long, on met1 and met2 (5 kohm, 2 ns slews). Each
-# such register moves to the nearest leaf net below its trunk, where it gets
-# the leaf buffer's delay like the registers around it.
+# such register moves to the nearest ungated leaf net of its clock, or of its
+# clock gate, where it gets the leaf buffer's delay like the registers around
+# it. Only leaves below its own trunk were taken at first, and in release run
+# I that hung g_port[2].u_buffer_manager.word_data[6] on a leaf whose buffer
+# stood 1 mm away, with a 0.26 ns slew at tt. Distances run to the clock
+# pins, since an SRAM's origin lies up to 680 um from its clock pin.
 proc register_clock_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -176,13 +225,27 @@ proc trunk_registers {} {
   }
   return $found
 }
+proc clock_domain_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set moved 0
 foreach entry [trunk_registers] {
   lassign $entry trunk iterm
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  lassign [pin_location $iterm] pin_x pin_y
   set nearest ""
   set nearest_distance 1e12
-  foreach leaf [ungated_leaf_nets $trunk] {
+  foreach leaf [ungated_leaf_nets [clock_domain_root $trunk]] {
     if {$leaf eq $trunk} {
       continue
     }
@@ -190,7 +253,7 @@ foreach entry [trunk_registers] {
       if {[$load isOutputSignal]} {
         continue
       }
-      lassign [[$load getInst] getLocation] x y
+      lassign [pin_location $load] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $nearest_distance} {
         set nearest $leaf
@@ -201,12 +264,116 @@ foreach entry [trunk_registers] {
   if {$nearest eq ""} {
     error "no leaf net below [$trunk getName] for [[$iterm getInst] getName]"
   }
+  puts [format "trunk move %s from %s to %s, %.0f um" [[$iterm getInst] getName] [$trunk getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   $iterm disconnect
   $iterm connect $nearest
   incr moved
 }
 puts "registers moved from trunk nets to leaf nets: $moved"
 
+# LONG CLOCK NETS
+# repair_design leaves clock nets alone, and repair_clock_nets only splits
+# wires longer than a length it derives from the SDC's 0.5 ns (3,430 um
+# here), so the stage holds the spread of each clock net's loads instead.
+# Leaf nets of the route table's gated trees ran up to 400 um and gave up
+# to 166 ps at tt at sign-off, and a trunk of 19 leaf buffers over 500 um
+# gave 0.52 ns at ss. Such a net is halved along its longer side, and the
+# second half gets a copy of its buffer, driven from the same net, so every
+# register keeps its number of buffers. A leaf's two buffers move to the
+# middle of their halves. A trunk's copy stays beside the original, since
+# trunk copies moved to their halves left 30 overflows on met3 in the first
+# global route. A buffer fed straight from a clock gate is left alone,
+# because the gate drives far weaker than a clock buffer.
+proc split_clock_net {net} {
+  global clock_leaf_span clock_trunk_span clock_trunk_fanout
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [list $iterm {*}[pin_location $iterm]]
+    }
+  }
+  if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]] || [string match *_port_buffer* [$driver getName]]} {
+    return 0
+  }
+  set parent ""
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "" || ![string match *clkbuf* [[$parent getMaster] getName]]} {
+    return 0
+  }
+  set span $clock_leaf_span
+  foreach load $loads {
+    if {[drives_clock_nets [lindex $load 0]]} {
+      set span $clock_trunk_span
+    }
+  }
+  if {[llength $loads] < ($span == $clock_leaf_span ? 2 : $clock_trunk_fanout)} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span * [$block getDefUnits]} {
+    return 0
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+
+  set name [$driver getName]_split[incr ::clock_splits]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block clknet_$name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach load $second {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  if {$span == $clock_trunk_span} {
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+  } else {
+    foreach {inst group} [list $driver $first $copy $second] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return [expr {1 + [split_clock_net $net] + [split_clock_net $copy_net]}]
+}
+
+proc drives_clock_nets {iterm} {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_clock_nets {} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr split [split_clock_net $net]
+    }
+  }
+  puts "long clock nets split: $split"
+}
+
+split_clock_nets
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -229,6 +396,9 @@ repair_design
 # register within port_register_move_distance is taken: unbounded, the
 # moves of the third back-end run hung west-edge input registers on leaves
 # 2 mm away, whose routed wire gave them 1.1 ns of delay and a 2.2 ns slew.
+# Measured to an SRAM's origin, the distance also let release run I hang
+# g_port[0].u_buffer_manager.input_valid on a leaf whose buffer was 590 um
+# away (0.29 ns at tt), so it is measured to the clock pins.
 foreach clock [list $core_clock $register_clock] {
   set leaf_nets [ungated_leaf_nets [[$block findBTerm $clock] getNet]]
   set sum 0.0
@@ -249,7 +419,7 @@ foreach clock [list $core_clock $register_clock] {
       set name [$net getName]
       set leaf_sum($name) [expr {[info exists leaf_sum($name)] ? $leaf_sum($name) + $arrival : $arrival}]
       incr leaf_count($name)
-      lappend leaf_registers [list $name [$iterm getInst]]
+      lappend leaf_registers [list $name [pin_location $iterm]]
     }
   }
   set mean [expr {$sum / $count}]
@@ -272,15 +442,15 @@ foreach clock [list $core_clock $register_clock] {
     if {[$iterm getNet] ni $leaf_nets} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    lassign [pin_location $iterm] pin_x pin_y
     set nearest ""
     set nearest_distance 1e12
     foreach register $leaf_registers {
-      lassign $register name inst
+      lassign $register name location
       if {$name ni $targets || ([info exists taken($name)] && $taken($name) >= $port_register_leaf_load)} {
         continue
       }
-      lassign [$inst getLocation] x y
+      lassign $location x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $nearest_distance && $distance <= $port_register_move_distance * $dbu} {
         set nearest $name
@@ -288,6 +458,7 @@ foreach clock [list $core_clock $register_clock] {
       }
     }
     if {$nearest ne ""} {
+      puts [format "port move %s to %s, %.0f um" [[$iterm getInst] getName] $nearest [expr {$nearest_distance / double($dbu)}]]
       $iterm disconnect
       $iterm connect [$block findNet $nearest]
       incr taken($nearest)
@@ -298,7 +469,9 @@ foreach clock [list $core_clock $register_clock] {
     $clock $mean [llength $targets] $moved]
 }
 
-# The moved registers' leaf nets are buffered again where their wires grew.
+# The moved registers' leaf nets are split and buffered again where their
+# wires grew.
+split_clock_nets
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
