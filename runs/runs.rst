@@ -166,3 +166,63 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antennas; DRC and LVS pass
      - 499,074
      - 2026-12-20-release.rst
+   * - fence over the west region, wide (placement)
+     - 20abb3f with a scratch fence
+     - placement, stopped in timing repair
+     - -4.979 (placement, before repair)
+     - -1,204.9
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-20-ingress.rst
+   * - fence over the west region, narrow (placement)
+     - 20abb3f with a scratch fence
+     - placement
+     - -1.500 (register file, table read-back)
+     - -2.550
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-20-ingress.rst
+   * - ingress seeds in the west region
+     - 20abb3f with scratch seeds
+     - global route
+     - -0.408 after setup repair
+     - -
+     - -
+     - 0 in the first pass
+     - -
+     - -
+     - 2026-12-20-ingress.rst
+   * - ingress and egress seeds
+     - 20abb3f with scratch seeds
+     - placement, stopped
+     - -4.708 (placement, before repair)
+     - -687.3
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-20-ingress.rst
+   * - west region 350 um
+     - 881694d
+     - global route
+     - -0.094
+     - -0.659
+     - +0.099
+     - 0 in both passes
+     - -
+     - 479,819
+     - 2026-12-20-ingress.rst
+   * - west region 350 um, clock tree fixes
+     - 693a624
+     - global route
+     - -0.084
+     - -0.189
+     - +0.095
+     - 0 in both passes
+     - -
+     - 481,836
+     - 2026-12-20-clock.rst
