@@ -131,4 +131,61 @@ Global route, with the repairs of the global-route stage (flow SDC, clocks propa
 
 The 350 um west region wins on every figure but two: the frame lists lose 26 ps, and the register file falls from +0.678 to +0.086 ns. Its placed picture shows the logic in one block against the field's east side, with the input registers and the write data registers at the west pins. The lookup sits at centre height in the east region beside the field, 1 mm nearer the west pins than in run I. The flow takes it (``west_region`` 350 um in flow/settings.tcl), and doc/specification.rst gives the new field positions and the regions as placed.
 
+Routed
+------
+
+The 350 um placement was routed with the clock tree of commit 693a624 (runs/2026-12-20-clock.rst), whose global route read -0.084 ns and -0.189 ns of TNS. The detailed-route stage ran at 8 threads beside other runs (4,580 s with its three diode rounds), and its report extracts both corners:
+
+.. code-block:: text
+
+   stage 5_2_route
+   setup WNS func ss_100C_1v60: -0.182 ns
+   setup TNS func ss_100C_1v60: -0.516 ns
+   worst hold slack func ff_n40C_1v95: 0.065 ns
+   cells: 49885, cell area: 482702 um2
+   router DRC markers: 0
+   antenna violations: 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, after detailed routing
+     - run I (700 um)
+     - west region 350 um, new tree
+   * - ingress lookup
+     - -0.566
+     - -0.182
+   * - SRAM write
+     - -0.526
+     - -0.159
+   * - SRAM read
+     - +5.138
+     - +4.399
+   * - read register to east
+     - +4.587
+     - +4.142
+   * - credit outputs
+     - +0.389
+     - +0.695
+   * - frame lists
+     - -0.123
+     - +0.546
+   * - grant
+     - +0.328
+     - +0.741
+   * - crossbar
+     - +3.911
+     - +5.169
+   * - slot unit
+     - +0.406
+     - +1.711
+   * - register file
+     - +0.217
+     - +0.336
+   * - WNS and TNS
+     - -0.566 and -5.801
+     - -0.182 and -0.516
+
+Both failing classes still cross the field. The worst ingress path ends at ``route_valid[0]`` and the worst write at ``addr0[5]`` of port 0's low SRAM, whose write pins face the west region while its address logic stands in the east region (review finding R22).
+
 Not done: none of the fenced or seeded placements was routed, and the two-region fence was not tried again with a smaller step. The route table's read-back, which any placement of the table in the west region lengthens to about 2 mm, would need a timing exception with its proof, or a pipeline stage in the RTL, which is frozen.

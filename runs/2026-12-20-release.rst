@@ -177,3 +177,60 @@ The ECO script was changed after run I (commit 8525927): every signal wire is ta
    antenna violations: 3
 
 The round finished at 20:54 and its fill and GDS with it (``finish.tcl``); the figures are the ECO stage's own report, with extraction at both corners, and not a sign-off run, which was not made on this database. Against run I's ECO round, setup reads -0.450 ns in place of -8.149 ns, and against the detailed-route stage's -0.566 ns it gained 0.116 ns; the worst path is again a west-edge input register (``g_port[2].u_buffer_manager.input_data[1]``) to ``u_route_lookup.route_port[4]``. The stage's electrical report lists 956 violating lines, not broken down. Three antenna violations are left after one round of diodes, where the loop allows two; why the second round did not run was not looked into. This round is the ECO of the next ``make signoff``.
+
+Release run J
+-------------
+
+Run J is ``make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 20abb3f with an empty HOME, placed beside the project's usual checkout so that the lock is compared. Commit 20abb3f is run I's flow with the reworked ECO round of 8525927 and the locked limits that hold the outline as a goal. It took 230 minutes 44 seconds beside other runs. Every stage up to the ECO round repeated run I's figures to the digit, and the ECO round repeated the round made on run I's routed database (-0.450 ns, 3 antenna violations). The own checks on the final database passed (``SCAN SHIFT PASS``, ``FOUR STATE PASS``, ``RESET DOMAINS PASS``).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  antenna      0 of 1 items passed, 563 s
+           fail nets: 3 nets break an antenna rule: g_port[0].u_buffer_manager.input_data[1] on met1 at
+           g_port[0].u_buffer_manager.input_data[2]$_DFF_PN0_/SCD (ratio 601.88, at most 400.00),
+           net36091 on met1 at place24956/A (ratio 1534.48), net33643 on met1 at place33642/A (ratio 530.97)
+   OPEN  electrical   19 of 28 items passed, 626 s
+           fail slew/func/ss_100C_1v60: 952 pins over; worst clkbuf_0_clk/A 1.295 ns (at most 0.5), ANTENNA_3971/DIODE 1.295 ns
+           fail slew/func/tt_025C_1v80: 7 pins over; fail slew/func/ff_n40C_1v95: 4 pins over
+   OPEN  slack        65 of 66 items passed, 629 s
+           fail setup/func/ss_100C_1v60: -0.44985 ns (at least 0), g_port[2].u_buffer_manager.input_data[1]$_DFF_PN0_/Q
+           to u_route_lookup.route_port[4]$_DFF_PN0_/D; 26 of 12069 endpoints miss, by 3.473 ns in all
+   OPEN  clocks       21 of 24 items passed, 901 s
+           fail slew/func/tt_025C_1v80: 359.69 ps (at most 150), g_port[0].u_buffer_manager.input_valid$_DFF_PN0_/CLK; 127 of 5675 pins over
+   PASS  lvs          11 of 11 items passed, 1622 s
+   PASS  drc          3 of 3 items passed, 2776 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: antenna; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, record
+
+Shift and capture repeat the electrical and clocks lines. The lock now reads PASS and the die-area goal passes (6,537,002 um2). Against run I, setup went from -8.149 ns to -0.450 ns with 26 failing endpoints in place of 1,181, and hold stays met in every mode (+0.050 ns in func at ff). The three antenna nets are those that the ECO round's two diode rounds left; the round had no antenna repair between its second global route and its detailed route, where the global-route stage has one (fixed in f7882ba). The clock slew at tt rose from 288.79 to 359.69 ps on the same pin, because the full reroute of the ECO round gave that leaf a longer wire.
+
+The electrical misses at ss, counted by the driver's kind in the ECO stage's own report (``report_check_types``, 956 violating pins), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - pins over 0.5 ns at ss
+     - cause
+   * - logic and register pins
+     - 365
+     - loads of nets repaired on global-route estimates with no margin
+   * - antenna diodes
+     - 257
+     - diodes on the same long nets, 1,721 added by the round's two diode rounds
+   * - placement buffers
+     - 208
+     - long nets between the west pins and the east region
+   * - clock pins and buffers
+     - 98
+     - the port buffer's 1.2 and 2.3 mm wires to the tree roots (``clkbuf_0_clk/A`` 1.295 ns) and the long level-5 trunks
+   * - SRAM pins
+     - 21
+     - address and data pins at the far end of the field crossings
+   * - repair buffers
+     - 3
+     -
+
+Since commit 881694d the repairs on global-route estimates keep 20% of the slew and capacitance limits in hand, and since 693a624 the tree stage puts relay buffers on the clock port wires and splits long clock nets (runs/2026-12-20-clock.rst). Neither has been through a sign-off run.

@@ -226,3 +226,23 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 481,836
      - 2026-12-20-clock.rst
+   * - release run J, make signoff from a clean checkout, lock compared
+     - 20abb3f
+     - ECO, fill, GDS, views; full sign-off (26 passed; failed: antenna; open: slack, clocks, electrical)
+     - -0.450 (sign-off, extracted); -0.566 before the ECO round
+     - -3.473
+     - +0.050 (every mode meets)
+     - 6 in the first pass, 0 in the second
+     - 0 router markers, 3 antenna nets; DRC and LVS pass
+     - 502,547
+     - 2026-12-20-release.rst
+   * - west region 350 um, clock tree fixes, detailed route
+     - 693a624
+     - detailed route
+     - -0.182 (extracted, stage report)
+     - -0.516
+     - +0.065
+     - 0 in both passes
+     - 0 router markers, 2 antenna violations after three diode rounds
+     - 482,702
+     - 2026-12-20-ingress.rst
