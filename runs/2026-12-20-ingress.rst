@@ -77,9 +77,9 @@ Worst setup slack in func at ss, after the placement stage's timing repair, on p
 
 The wide fence reached -4.979 ns with 3,209 failing endpoints before repair, against none in run I, and was stopped during repair. Its global placement kept the resizer's virtual buffers, 70% of the cell area against 38% in run I, and spread the east region's logic over the whole region and into the channels, since the cut between the fenced and the free logic was thousands of nets. The worst path ran from a frame list through seven placement buffers to ``credit_positive`` of port 3's scheduler. The seeds with both sides held reached -4.708 ns with 2,584 failing endpoints before repair and were stopped: the read sides, pulled between the two sets of seeds, spread across the field.
 
-The narrow fence left the route table's read-back to the register file as the worst path (``u_register_file.access_read_data``, -1.500 ns): the 256-entry read multiplexer feeds a register in the north-east corner, 2 mm from the table. The SRAM write class lost as well, because the write address logic came west while ``write_pointer`` stayed east. Held west, the seeds drew the whole design after them. The picture shows most of the logic in the west region and the east region nearly empty, and the table read-back failed again at global route.
+The narrow fence left the route table's read-back to the register file as the worst path (``u_register_file.access_read_data``, -1.500 ns): the 256-entry read multiplexer feeds a register in the north-east corner, 2 mm from the table. The SRAM write class lost as well, because the write address logic came west while ``write_pointer`` stayed east. Held west, the seeds drew the whole design after them. The picture shows most of the logic in the west region and the east region nearly empty. At global route the ingress and write classes kept their margin, but the schedulers' grant paths (-0.710 ns), the table read-back (-0.389 ns) and hold (-0.018 ns) failed, with 18.6 ns of TNS after 55 minutes of repair.
 
-Global route, with the repairs of the global-route stage (flow SDC, clocks propagated, func classes on global-route parasitics). The seeds column is from its stage log, since its report was not written at the time of this record.
+Global route, with the repairs of the global-route stage (flow SDC, clocks propagated, func classes on global-route parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -91,43 +91,43 @@ Global route, with the repairs of the global-route stage (flow SDC, clocks propa
    * - overflow, first and second pass
      - 6 and 0
      - 0 and 0
-     - 0 and -
+     - 0 and 0
    * - func setup WNS at ss
      - -0.324
      - -0.094
-     - -0.408 after setup repair (14 endpoints)
+     - -0.710
    * - func setup TNS at ss
      - -1.758
      - -0.659
-     -
+     - -18.627
    * - func hold at ff
      - +0.050
      - +0.099
-     -
+     - -0.018
    * - ingress lookup
      - -0.324
      - -0.094
-     -
+     - +1.604
    * - SRAM write
      - -0.285
      - +0.017
-     -
+     - +0.816
    * - frame lists
      - -0.051
      - -0.077
-     -
+     - -0.094
    * - grant
      - -0.007
      - +0.062
-     -
+     - -0.710
    * - credit outputs
      - +0.343
      - +0.466
-     -
+     - +5.030
    * - register file
      - +0.678
      - +0.086
-     -
+     - -0.389
 
 The 350 um west region wins on every figure but two: the frame lists lose 26 ps, and the register file falls from +0.678 to +0.086 ns. Its placed picture shows the logic in one block against the field's east side, with the input registers and the write data registers at the west pins. The lookup sits at centre height in the east region beside the field, 1 mm nearer the west pins than in run I. The flow takes it (``west_region`` 350 um in flow/settings.tcl), and doc/specification.rst gives the new field positions and the regions as placed.
 

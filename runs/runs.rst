@@ -189,12 +189,12 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
    * - ingress seeds in the west region
      - 20abb3f with scratch seeds
      - global route
-     - -0.408 after setup repair
+     - -0.710
+     - -18.627
+     - -0.018
+     - 0 in both passes
      - -
-     - -
-     - 0 in the first pass
-     - -
-     - -
+     - 513,072
      - 2026-12-20-ingress.rst
    * - ingress and egress seeds
      - 20abb3f with scratch seeds
