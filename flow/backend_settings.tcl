@@ -49,7 +49,7 @@ set clock_estimate_layer met2
 # SDC's 0.5 ns at ss. The stage meets this by the spread of each clock net's
 # loads (half perimeter, um), which global-route estimates at tt followed
 # within 10% of sign-off on release run I.
-set clock_leaf_span 200.0       ;# net with register clock pins
+set clock_leaf_span 150.0       ;# net with register clock pins; 200 left 36 reg_clk pins over 150 ps at tt
 set clock_trunk_span 300.0      ;# net of clock buffers
 set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 left 23 global-route overflows
 

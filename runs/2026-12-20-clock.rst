@@ -118,7 +118,37 @@ On the placement of the 350 um west region (runs/2026-12-20-ingress.rst), both g
      - +0.099 ns
      - +0.095 ns
 
-The pins still over 150 ps at tt are SRAM clock pins of the west column and registers of the route table. The table's gated nets, fed straight from their clock gates, spread 400 to 750 um in this placement and read 320 to 370 ps at their buffers' inputs at tt, since the stage does not split a net fed by a clock gate.
+Of the 37 pins still over 150 ps at tt, 36 hang on one level-3 net of the reg_clk tree (``clknet_3_4_0_reg_clk``, 36 register port flops over 175 x 24 um, 176 ps), just under the 200 um leaf span, and one is the ``clk1`` pin of port 0's low SRAM (177 ps). Splitting also the nets below a clock gate (the route table's gated trees, whose buffer inputs read 320 to 370 ps at tt) changed no register pin and cost setup (TNS -0.300 against -0.189 ns), so it was not kept. A leaf span of 150 um splits the reg_clk net as well (commit after 08bef62):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - leaf span 200 um
+     - leaf span 150 um
+   * - worst clock pin slew at tt
+     - 177 ps
+     - 117 ps (``g_port[2]`` low SRAM ``clk1``)
+   * - clock pins over 150 ps at tt
+     - 37 of 5,693
+     - 0 of 5,693
+   * - worst clock pin slew at ss
+     - 266 ps
+     - 175 ps
+   * - func setup WNS and TNS at ss
+     - -0.084 and -0.189 ns
+     - -0.184 and -0.409 ns
+   * - SRAM write and ingress lookup classes
+     - -0.084 and +0.082 ns
+     - -0.184 and +0.028 ns
+   * - func hold at ff
+     - +0.095 ns
+     - +0.099 ns
+   * - overflow, both passes
+     - 0 and 0
+     - 0 and 0
+
+The flow takes 150 um, so that the clock slew target holds on these estimates with 22% margin, at a cost of 0.1 ns on the SRAM write class, which already misses. The routed figures of runs/2026-12-20-ingress.rst are from the 200 um version.
 
 Tried and not kept
 ------------------
