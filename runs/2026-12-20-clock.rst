@@ -118,7 +118,7 @@ On the placement of the 350 um west region (runs/2026-12-20-ingress.rst), both g
      - +0.099 ns
      - +0.095 ns
 
-Of the 37 pins still over 150 ps at tt, 36 hang on one level-3 net of the reg_clk tree (``clknet_3_4_0_reg_clk``, 36 register port flops over 175 x 24 um, 176 ps), just under the 200 um leaf span, and one is the ``clk1`` pin of port 0's low SRAM (177 ps). Splitting also the nets below a clock gate (the route table's gated trees, whose buffer inputs read 320 to 370 ps at tt) changed no register pin and cost setup (TNS -0.300 against -0.189 ns), so it was not kept. A leaf span of 150 um splits the reg_clk net as well (commit after 08bef62):
+Of the 37 pins still over 150 ps at tt, 36 hang on one level-3 net of the reg_clk tree (``clknet_3_4_0_reg_clk``, 36 register port flops over 175 x 24 um, 176 ps), just under the 200 um leaf span, and one is the ``clk1`` pin of port 0's low SRAM (177 ps). Splitting also the nets below a clock gate (the route table's gated trees, whose buffer inputs read 320 to 370 ps at tt) changed no register pin and cost setup (TNS -0.300 against -0.189 ns), so it was not kept. A leaf span of 150 um splits the reg_clk net as well (1e5859d):
 
 .. list-table::
    :header-rows: 1
