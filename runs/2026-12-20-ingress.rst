@@ -186,6 +186,21 @@ The 350 um placement was routed with the clock tree of commit 693a624 (runs/2026
      - -0.566 and -5.801
      - -0.182 and -0.516
 
+The ECO round of the same flow (f7882ba onwards: antenna repair on its second global route, 20% repair margins) then ran on the filled database at 8 threads, 4,271 s with fill and GDS. On global-route parasitics it read -0.074 ns, repaired 216 slew violations with 37 buffers and routed all 48,395 signal nets again:
+
+.. code-block:: text
+
+   stage 7_eco
+   setup WNS func ss_100C_1v60: -0.248 ns
+   setup TNS func ss_100C_1v60: -0.635 ns
+   worst hold slack func ff_n40C_1v95: 0.070 ns
+   cells: 50575, cell area: 485502 um2
+   router DRC markers: 0
+   antenna violations: 0
+   ingress lookup  -0.248 ns   sram write  -0.127 ns   frame lists  +0.602 ns   register file  +0.479 ns
+
+The full reroute moved the ingress class from -0.182 to -0.248 ns. The detailed route left 7 antenna nets (428 in run J's round, which had no antenna repair before its route), and one diode round cleared them. The ECO stage's electrical report lists 157 pins over the slew limit at ss, against 956 in run J's round: 100 clock buffer inputs (the worst ``clkbuf_leaf_304_clk_regs/A`` and its split copy at 1.03 ns, below a trunk that the tree stage keeps whole), 22 antenna diodes, 22 logic and register pins, 12 placement buffers and 1 repair buffer. The routed picture of this round is runs/layout_routed_350.png.
+
 Both failing classes still cross the field. The worst ingress path ends at ``route_valid[0]`` and the worst write at ``addr0[5]`` of port 0's low SRAM, whose write pins face the west region while its address logic stands in the east region (review finding R22).
 
 Not done: none of the fenced or seeded placements was routed, and the two-region fence was not tried again with a smaller step. The route table's read-back, which any placement of the table in the west region lengthens to about 2 mm, would need a timing exception with its proof, or a pipeline stage in the RTL, which is frozen.

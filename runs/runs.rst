@@ -246,3 +246,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 2 antenna violations after three diode rounds
      - 482,702
      - 2026-12-20-ingress.rst
+   * - west region 350 um, clock tree fixes, ECO round
+     - 693a624
+     - ECO, fill, GDS
+     - -0.248 (extracted, stage report)
+     - -0.635
+     - +0.070
+     - -
+     - 0 router markers, 0 antenna violations
+     - 485,502
+     - 2026-12-20-ingress.rst

@@ -10,7 +10,7 @@ The picture is the routed and filled final database of release run J (runs/2026-
 
 The design is **not signed off**. Release run J is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit 20abb3f with an empty HOME, placed so that the lock is compared (3 hours 51 minutes beside other runs): synthesis, placement, clock tree, global and detailed routing, the ECO round, fill and GDS, the hand-off views at ss, tt and ff, the routed picture, the own scan-shift, four-state and reset-domain checks on the final database (all pass), and the full `signoff run` in func, shift and capture at every corner. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: antenna; open: slack, clocks, electrical`. The lock, the die-area goal, DRC and LVS pass. Hold meets in every mode at every corner, and the port registers are within the 0.5 ns tolerance. Figures in the table come from run J unless the row names another run; runs/signoff.csv holds its recorded figures.
 
-The flow has changed since commit 20abb3f, and no sign-off run has been made on the changes yet: the ECO round repairs antennas before its detailed route (f7882ba), the west region is 350 um (881694d), repairs keep 20% slew and capacitance margin, and the clock tree stage splits long clock nets (693a624, leaf span 150 um since 1e5859d). The 350 um floorplan with the new tree reads -0.182 ns of func setup at ss after detailed routing, against run J's -0.566 ns at the same stage, by the stage's own report with extraction (runs/2026-12-20-ingress.rst).
+The flow has changed since commit 20abb3f, and no sign-off run has been made on the changes yet: the ECO round repairs antennas before its detailed route (f7882ba), the west region is 350 um (881694d), repairs keep 20% slew and capacitance margin, and the clock tree stage splits long clock nets (693a624, leaf span 150 um since 1e5859d). The 350 um floorplan with the new tree (commit 693a624, leaf span 200 um) reads -0.182 ns of func setup at ss after detailed routing, against run J's -0.566 ns at the same stage, and -0.248 ns after its ECO round, with 0 router markers, 0 antenna violations and 157 slew misses at ss, by the stages' own reports with extraction (runs/2026-12-20-ingress.rst, picture runs/layout_routed_350.png).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -40,9 +40,9 @@ Closed: the specification, interface and review table (doc/, R1 to R20), the ful
 
 Open, each with its record and a row in signoff/pending:
 
-- setup in func at ss: -0.450 ns in run J, on the paths from the west-edge input registers to the route lookup across the west region and the field. The 350 um west region and the new tree read -0.182 ns after detailed routing (runs/2026-12-20-ingress.rst), not yet through sign-off. Fences and fixed seeds for the ingress logic lost at placement and global route.
+- setup in func at ss: -0.450 ns in run J, on the paths from the west-edge input registers to the route lookup across the west region and the field. The 350 um west region and the new tree read -0.182 ns after detailed routing and -0.248 ns after the ECO round (runs/2026-12-20-ingress.rst), not yet through sign-off. Fences and fixed seeds for the ingress logic lost at placement and global route.
 - clock slew at tt (359.69 ps against 150 ps) and slews at ss: the tree stage now splits long clock nets and relays the port wires (runs/2026-12-20-clock.rst), not yet through sign-off. On the 350 um floorplan no clock pin reads over 150 ps at tt on global-route estimates (117 ps worst), at a cost of 0.1 ns of setup on the SRAM write class at that stage.
-- electrical (952 slews at ss) and antennas (3 nets): repair margins and the ECO round's antenna repair are in the flow, not yet through sign-off.
+- electrical (952 slews at ss) and antennas (3 nets): with repair margins and the ECO round's antenna repair, the ECO round of the 350 um run ends with 0 antenna violations and 157 slew misses at ss in its own report, 100 of them clock buffer inputs below trunks that the tree stage keeps whole; not yet through sign-off.
 - the review of the 350 um west region (doc/design_review.rst, R21 to R23): the timing budget tables still give the old distances, and the `rx_credit` registers stand in the east region, 1.8 to 2.5 mm from their pins.
 - placed timing swings between placements by about 1 ns in the buffer managers' read paths (runs/2026-12-20-placement.rst). No cause was isolated. On the 350 um floorplan the frame lists have +1.497 ns at placement and +0.546 ns after detailed routing.
 - mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
