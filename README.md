@@ -36,7 +36,7 @@ The flow has changed since commit 20abb3f, and no sign-off run has been made on 
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, ECO, fill and GDS stages, the hand-off views (abstract, netlist, SDC, and a Liberty model and SPEF for each corner), `make signoff` in one run from a clean checkout with the lock compared, and the scan shift, four-state and reset-domain checks, which pass on the final netlist of run J. In run J's sign-off the function, logic and layout checks pass except antennas: bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS and the goals, and in timing the hold, port-skew, constraint and exception checks. The CI run of commit 881694d (`.ci/run` in a clean clone with an empty HOME, 30 minutes 49 seconds beside other runs) passed every step; later commits change the back-end stages, records and docs, which CI does not run.
+Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, ECO, fill and GDS stages, the hand-off views (abstract, netlist, SDC, and a Liberty model and SPEF for each corner), `make signoff` in one run from a clean checkout with the lock compared, and the scan shift, four-state and reset-domain checks, which pass on the final netlist of run J. In run J's sign-off the function, logic and layout checks pass except antennas: bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS and the goals, and in timing the hold, port-skew, constraint and exception checks. The CI run of commit 698e903 (`.ci/run` in a clean clone with an empty HOME, 26 minutes 31 seconds) passed every step, with the 350 um placement at +0.051 ns; later commits change this README only.
 
 Open, each with its record and a row in signoff/pending:
 
