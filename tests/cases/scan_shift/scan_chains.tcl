@@ -118,6 +118,7 @@ if {$fault ne ""} {
 set failures 0
 set chained [dict create]
 set plusargs {}
+set order {}
 puts [format "%-6s %-8s %7s  %s" chain domain length result]
 for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -149,6 +150,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     dict set chained $load $index
     incr length
+    lappend order "$index $length [$load getName]"
     set clock [clock_port $load]
     if {$clock ni $clocks} {
       lappend clocks $clock
@@ -190,6 +192,12 @@ if {$loose || $plain} {
 
 set channel [open $out_dir/chains.args w]
 puts $channel [join $plusargs " "]
+close $channel
+
+# SCAN ORDER
+# One line per flop from scan_in to scan_out: chain, position, instance.
+set channel [open $out_dir/scan_order.txt w]
+puts $channel [join $order \n]
 close $channel
 if {$failures} {
   puts "SCAN TRACE FAIL"
