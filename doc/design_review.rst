@@ -175,13 +175,13 @@ The west region between the core's west edge and the macro field was narrowed fr
      - serious
      - The Pipeline and Timing budgets tables are brought to the regions as placed, with these distances and the S1 to S2 estimate raised to about 9 to 10 ns. The Macro field text says that only the outbound leg is shorter. If the routed run of R21 misses on these classes, the write pointers and write address select of each port are the next logic to place beside its row's write pins, since the read side takes them through ``visible_pointer`` one register later and the credit check feeds the ``rx_credit`` registers that R23 moves to the west pins.
      - the specification, the routed run of R21
-     - open
+     - fixed in the specification, routed figures in the release record
    * - R23
      - The ``rxP_credit`` row of Timing budgets gives its inside path as a credit register beside the pin, but the rewritten text puts the credit logic in the east region. ``rx_credit`` drives the pin with no logic, so it is a port register at least 1.79 mm from its pin and about 2.5 mm for ports 0 and 3. Of the 6.93 ns inside budget 0.466 ns was left at global route, and run I's classes lost up to 0.242 ns from global to detailed route.
      - minor
      - The 32 ``rx_credit`` registers are placed beside their pins, so that the long wire falls into the path from ``credit_issue``, which has the whole stage. If they stay in the east region, the row states the wire and the routed slack.
      - the routed run of R21, sign-off port budgets
-     - open
+     - the row states the wire, routed slack in the release record
    * - R24
      - Clock trees still places the ``clk`` pin at about x = 1418 um, near the middle of the south edge, so that its trunk rises through the column channel to all four rows. The pin follows the column channel, now at about x = 1068 um, 484 um west of the middle of the 3105 um core. Nearly every clk sink is east of the field, and the tree builder roots the tree at the centre of its sinks, so the trunk does not rise through the channel at all.
      - minor

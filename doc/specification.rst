@@ -65,7 +65,7 @@ Each port moves one word per cycle in each direction. A header goes through eigh
      - rx pins sampled
    * - S2
      - lookup register
-     - west, route result at centre height
+     - east region, route result at centre height
      - n+1
      - bits 7:0 give the output, from the path address or the table
    * - S3
@@ -638,7 +638,7 @@ The port budgets count from the mean clock arrival at the port registers. The in
      - clk
      - 6.0 ns
      - 6.93 ns
-     - credit register beside the pin
+     - credit register in the east region, 1.8 to 2.5 mm of wire to the pin
    * - ``txP_*`` outputs (east)
      - clk
      - 5.3 ns
@@ -685,13 +685,13 @@ Inside the core each stage has 12.93 ns at ss. A register costs about 1.5 ns of 
      - longest wire
      - estimate at ss
    * - S1 to S2
-     - input register, route table read (256 entries), route register
-     - 1.0 mm
-     - 7 to 8 ns
+     - input register at the west pins, route table read (256 entries) in the east region, route register
+     - 1.8 to 2.5 mm
+     - 9 to 10 ns
    * - S2 to S3
-     - lookup register to ``din0`` of the east buffer, frame list
-     - 1.1 mm
-     - 5 ns
+     - ``word_vc`` at the west pins, write pointer select in the east region, ``addr0`` of the west buffer, frame list
+     - 1.8 mm out, 1.44 mm back
+     - 9 to 10 ns
    * - S3 to S4
      - credit flags to the read arbiter, ``read_last`` to the scheduler, start, grant back to the read slots
      - 3 x 0.8 mm
@@ -713,7 +713,9 @@ Inside the core each stage has 12.93 ns at ss. A register costs about 1.5 ns of 
      - 0.8 mm
      - 4 ns
 
-The grant cycle is the longest, as the plan review expected. The 32-way round robin (about 4.2 ns) runs beside the read arbiter path and meets it at the start condition.
+The distances of S1 to S2 and S2 to S3 are those of the 350 um west region as placed (R22). The input registers and the write data registers stand at the west pins, while the route lookup, the write pointers and the credit logic stand in the east region, so a header's control crosses the field three times: to the lookup, back to the write address, and out again with the read data. Each port's ``rx_credit`` registers drive their pins with no logic between, so their 1.8 to 2.5 mm of wire lies inside the 6.93 ns budget of the ``rxP_credit`` outputs (R23). The routed slack of each class is in the release record.
+
+The grant cycle and the two ingress stages are the longest. The plan review had expected the grant cycle. The 32-way round robin (about 4.2 ns) runs beside the read arbiter path and meets it at the start condition.
 
 Exceptions:
 
