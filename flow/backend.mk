@@ -104,15 +104,16 @@ $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
 	$(call backend_check_cells,$(BACKEND_DIR)/7_eco.odb,7_eco)
 
 # CLOCK REPORTS
-# Insertion delay and skew at the port registers and the SRAM clock pins,
-# one corner per session.
+# Insertion delay and skew at the port registers and the SRAM clock pins at
+# ss, tt and ff, one corner per session.
 .PRECIOUS: $(BACKEND_DIR)/reports/%_clock.md5
 $(BACKEND_DIR)/reports/%_clock.md5: $(BACKEND_DIR)/%.odb $(BACKEND_SCRIPTS)/clock_report.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/reports/%_clock.rpt: $(BACKEND_DIR)/reports/%_clock.md5
 	$(call backend_run,CLOCK_CORNER=ss_100C_1v60 CLOCK_DB=$(abspath $(BACKEND_DIR)/$*.odb),clock_report.tcl,$*_clock_ss)
+	$(call backend_run,CLOCK_CORNER=tt_025C_1v80 CLOCK_DB=$(abspath $(BACKEND_DIR)/$*.odb),clock_report.tcl,$*_clock_tt)
 	$(call backend_run,CLOCK_CORNER=ff_n40C_1v95 CLOCK_DB=$(abspath $(BACKEND_DIR)/$*.odb),clock_report.tcl,$*_clock_ff)
-	cat $(BACKEND_DIR)/reports/$*_clock_ss_100C_1v60.rpt $(BACKEND_DIR)/reports/$*_clock_ff_n40C_1v95.rpt > $@
+	cat $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(BACKEND_DIR)/reports/$*_clock_$(corner).rpt) > $@
 
 # HAND-OFF VIEWS
 # Abstract, netlist and SDC first, then each corner's Liberty model and
