@@ -115,21 +115,28 @@ $(BACKEND_DIR)/reports/%_clock.rpt: $(BACKEND_DIR)/reports/%_clock.md5
 	cat $(BACKEND_DIR)/reports/$*_clock_ss_100C_1v60.rpt $(BACKEND_DIR)/reports/$*_clock_ff_n40C_1v95.rpt > $@
 
 # HAND-OFF VIEWS
-# Abstract, netlist and SDC first, then each corner's Liberty model and
-# SPEF in a session of its own. The GDS is the ECO stage's.
+# Abstract and netlists first, then a session for each mode's SDC and one
+# for each corner's Liberty model and SPEF. The GDS is the ECO stage's.
 VIEW_DIR := $(BACKEND_DIR)/views
+VIEW_MODES := func shift capture
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(VIEW_NAME),.lef .v _power.v .gds _model.sdc \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 $(VIEW_DIR)/views.md5: $(BACKEND_DIR)/7_eco.odb $(BACKEND_SCRIPTS)/views.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
-$(VIEW_DIR)/$(VIEW_NAME).lef: $(VIEW_DIR)/views.md5
-	$(call backend_run,VIEW_CORNER=none,views.tcl,views)
-	$(call backend_run,VIEW_CORNER=ss_100C_1v60,views.tcl,views_ss)
-	$(call backend_run,VIEW_CORNER=tt_025C_1v80,views.tcl,views_tt)
-	$(call backend_run,VIEW_CORNER=ff_n40C_1v95,views.tcl,views_ff)
+$(VIEW_FILES) &: $(VIEW_DIR)/views.md5 $(BACKEND_DIR)/7_eco.gds
+	$(call backend_run,VIEW_STEP=abstract,views.tcl,views)
+	$(call backend_run,VIEW_STEP=func,views.tcl,views_func)
+	$(call backend_run,VIEW_STEP=shift,views.tcl,views_shift)
+	$(call backend_run,VIEW_STEP=capture,views.tcl,views_capture)
+	$(call backend_run,VIEW_STEP=ss_100C_1v60,views.tcl,views_ss)
+	$(call backend_run,VIEW_STEP=tt_025C_1v80,views.tcl,views_tt)
+	$(call backend_run,VIEW_STEP=ff_n40C_1v95,views.tcl,views_ff)
 	cp $(BACKEND_DIR)/7_eco.gds $(VIEW_DIR)/$(VIEW_NAME).gds
 
 backend-cts: $(BACKEND_DIR)/4_cts.odb
 backend-route: $(BACKEND_DIR)/5_2_route.odb
 backend-final: $(BACKEND_DIR)/6_final.odb
 backend-eco: $(BACKEND_DIR)/7_eco.odb
-backend-views: $(VIEW_DIR)/$(VIEW_NAME).lef
+backend-views: $(VIEW_FILES)
 backend-clock: $(BACKEND_DIR)/reports/4_cts_clock.rpt $(BACKEND_DIR)/reports/7_eco_clock.rpt
