@@ -101,14 +101,14 @@ signoff:
 	  $(MAKE) $$target || status=1; \
 	done; \
 	if $(MAKE) backend; then \
-	  for target in views picture-routed; do \
+	  for target in views check-views picture-routed; do \
 	    $(MAKE) $$target || status=1; \
 	  done; \
 	  $(MAKE) check-scan-shift CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	  $(MAKE) check-four-state CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	else \
 	  status=1; \
-	  echo "make signoff: views, routed picture, scan shift and four-state checks on the final database not made, since the back end failed"; \
+	  echo "make signoff: views and their checks, routed picture, scan shift and four-state checks on the final database not made, since the back end failed"; \
 	fi; \
 	$(MAKE) check-reset-domains CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \
 	$(SIGNOFF) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \

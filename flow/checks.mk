@@ -18,7 +18,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 # a clock that passes tree buffers or a clock gate.
 CHECK_IVERILOG := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
-.PHONY: check-scan-shift check-four-state check-reset-domains
+.PHONY: check-scan-shift check-four-state check-reset-domains check-views
 
 # NETLIST FROM A DATABASE
 $(CHECKS_DIR)/placed.v: $(CHECK_DB)
@@ -74,3 +74,15 @@ check-reset-domains:
 	env CHECK_DIR=$(abspath $(RESET_DOMAINS_DIR)) $(if $(RTL_ROOT),RTL_ROOT=$(abspath $(RTL_ROOT))) \
 	  yosys -q -c $(CHECK_CASES)/reset_domains/reset_domains.tcl | tee $(RESET_DOMAINS_DIR)/check.log
 	@grep -q '^RESET DOMAINS PASS' $(RESET_DOMAINS_DIR)/check.log
+
+# HAND-OFF VIEWS
+# Reads back every view in VIEW_DIR. VIEWS_FAULT=lef, liberty or gds checks
+# a copy of that view with the reg_we pin renamed.
+PYTHON_EXE ?= python3
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -rf $(VIEWS_CHECK_DIR)/*
+	env VIEW_DIR=$(abspath $(VIEW_DIR)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) PNR_DIR=$(abspath $(PNR_DIR)) \
+	  VIEWS_FAULT=$(VIEWS_FAULT) $(PYTHON_EXE) $(CHECK_CASES)/views/check_views.py | tee $(VIEWS_CHECK_DIR)/check.log
+	@grep -q '^VIEWS PASS' $(VIEWS_CHECK_DIR)/check.log
