@@ -101,7 +101,7 @@ signoff:
 	  $(MAKE) $$target || status=1; \
 	done; \
 	if $(MAKE) backend; then \
-	  for target in views check-views picture-routed; do \
+	  for target in views check-views views-timing picture-routed; do \
 	    $(MAKE) $$target || status=1; \
 	  done; \
 	  $(MAKE) check-scan-shift CHECK_DB=$(FINAL_ODB) CHECKS_DIR=$(FINAL_CHECKS_DIR) || status=1; \

@@ -134,6 +134,15 @@ $(VIEW_FILES) &: $(VIEW_DIR)/views.md5 $(BACKEND_DIR)/7_eco.gds
 	$(call backend_run,VIEW_STEP=ff_n40C_1v95,views.tcl,views_ff)
 	cp $(BACKEND_DIR)/7_eco.gds $(VIEW_DIR)/$(VIEW_NAME).gds
 
+# VIEW TIMING
+# Worst slack at each port group at ss, from the routed block and from a top
+# built on the ss timing model, as a table in the view folder.
+.PHONY: views-timing
+views-timing:
+	$(call backend_run,VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_TIMING_STEP=block,views_timing.tcl,views_timing_block)
+	$(call backend_run,VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_TIMING_STEP=top,views_timing.tcl,views_timing_top)
+	@cat $(VIEW_DIR)/$(VIEW_NAME)_timing_ss_100C_1v60.txt
+
 backend-cts: $(BACKEND_DIR)/4_cts.odb
 backend-route: $(BACKEND_DIR)/5_2_route.odb
 backend-final: $(BACKEND_DIR)/6_final.odb
