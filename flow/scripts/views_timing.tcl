@@ -48,9 +48,10 @@ if {$step eq "block"} {
   close $channel
 
   # Constraints for the top: only commands on ports and clocks. A delay
-  # taken from a register's clock pin becomes a plain delay plus that pin's
-  # clock arrival, late for -max and early for -min as OpenSTA takes it, since
-  # at the top the model's arcs already hold the block's insertion delay.
+  # taken from a register's clock pin becomes a plain delay, moved by that
+  # pin's clock arrival (added on inputs, subtracted on outputs), late for
+  # -max and early for -min as OpenSTA takes it. At the top the model's arcs
+  # already hold the block's insertion delay.
   set channel [open $model_sdc r]
   set text [string map [list "\\\n" " "] [read $channel]]
   close $channel

@@ -104,6 +104,7 @@ foreach iterm [$inst getITerms] {
 }
 
 # ARCS AT THE PORT GROUPS
+# get_timing_edges returns the instance's edges as one list element.
 set timed {}
 foreach edge [lindex [get_timing_edges -of_objects [get_cells u_block]] 0] {
   set from [port_of [$edge from_pin]]

@@ -60,6 +60,8 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make check-scan-shift`, `make check-four-state` | own checks on the placed netlist |
 | `make check-reset-domains` | own check that no flop is cleared asynchronously by the other clock domain's reset |
 | `make backend`, `make views` | clock tree, routing, ECO, fill and GDS, and the hand-off views |
+| `make check-views` | own read-back of the hand-off views (LEF, Liberty, netlists, SDC, SPEF, GDS); `VIEWS_FAULT=lef`, `liberty` or `gds` checks a copy with one pin renamed, which must fail |
+| `make views-timing` | worst slack at each port group at ss, routed block against a top on the ss timing model, into `views/apatite_tts_timing_ss_100C_1v60.txt` |
 | `make signoff` | the whole flow to GDS, the own checks and the full `signoff run` (about 3 to 4 hours, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make clock-wires` | each clock net's wire length per layer on the final database, and the trunks that carry register clock pins |
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
