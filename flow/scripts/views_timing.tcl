@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../backend_settings.tcl
+source [file dirname [info script]]/../view_settings.tcl
 
 set view_dir [file normalize $::env(VIEW_DIR)]
 set work_dir $backend_dir/views_timing

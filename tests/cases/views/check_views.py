@@ -15,7 +15,7 @@ SESSION_SECONDS = 600
 view_dir = os.path.abspath(os.environ["VIEW_DIR"])
 check_dir = os.path.abspath(os.environ["CHECK_DIR"])
 fault = os.environ.get("VIEWS_FAULT", "")
-settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../flow/settings.tcl")
+flow_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../flow")
 failures = []
 
 
@@ -32,7 +32,7 @@ def view(suffix):
 # Each session prints one line per fact and ends with "session done", so a
 # crash, a Tcl error or a time-out can never pass as an empty answer.
 NETLIST_SESSION = r"""
-source $::env(SETTINGS)
+source $::env(FLOW_DIR)/settings.tcl
 read_liberty $slow_liberty
 foreach lib $macro_liberty {
   read_liberty $lib
@@ -61,7 +61,8 @@ puts "session done"
 """
 
 CORNER_SESSION = r"""
-source $::env(SETTINGS)
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/view_settings.tcl
 read_lef $tech_lef
 read_lef $::env(BLOCK_LEF)
 
@@ -145,7 +146,7 @@ def openroad(name, script, **env):
     log = os.path.join(check_dir, f"{name}.log")
     with open(tcl, "w") as out:
         out.write(script)
-    session_env = dict(os.environ, SETTINGS=settings, **env)
+    session_env = dict(os.environ, FLOW_DIR=flow_dir, **env)
     try:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", tcl],
                                 env=session_env, capture_output=True, text=True, timeout=SESSION_SECONDS)
