@@ -49,7 +49,8 @@ if {$step eq "abstract"} {
 }
 
 # MODE CONSTRAINTS
-# One session per mode, since the test modes name their clocks differently.
+# One session per mode, since a second SDC read in a session adds to the
+# clocks and port delays of the first.
 if {$step in {func shift capture}} {
   read_corner_libraries [list $slow_corner]
   read_db $final_db
