@@ -256,3 +256,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna violations
      - 485,502
      - 2026-12-20-ingress.rst
+   * - no kept placement buffers (``-keep_resize_below_overflow 0``), trial
+     - 17f420e with one setting changed
+     - global route
+     - -0.213
+     - -0.648
+     - +0.040
+     - 0 in both passes
+     - -
+     - 489,389
+     - 2026-12-21-placement-buffers.rst
