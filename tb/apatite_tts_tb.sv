@@ -1311,6 +1311,12 @@ module apatite_tts_tb;
     write_rows(5, 1, 32'h0000_0000);
     write_rows(6, 1, '1);
 
+    // The streams run ends in slot 4, whose row 5 was prefetched before the write above, and a written row
+    // takes effect the next time it is read. A time code for slot 6 first makes slot 5 unexpected, so that
+    // row 5 is read again as written.
+    send_time_code(6);
+    wait_cycles(8);
+
     // time code to the head word at its output
     begin
       apatite_frame probe;
@@ -2560,6 +2566,8 @@ module apatite_tts_tb;
       #3.3;
       rst_n = 0;
       wait_cycles(3);
+      // Away from the negative edge, at which the bench samples scan_out against test_mode.
+      #3.3;
       test_mode = mode;
       wait_cycles(3);
       @(posedge clk);
