@@ -266,3 +266,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 489,389
      - 2026-12-21-placement-buffers.rst
+   * - release run K (release 1.0), make signoff from a clean checkout, lock compared
+     - 17f420e
+     - ECO, fill, GDS, views; full sign-off (25 passed; failed: gatesim, antenna, clocks; open: slack, electrical)
+     - -0.110 (sign-off, extracted); -0.165 before the ECO round
+     - -0.357
+     - +0.089 (every mode meets)
+     - 0 in both passes
+     - 0 router markers, 0 antenna nets; DRC and LVS pass
+     - 487,566
+     - 2026-12-21-release-1.0.rst

@@ -1,0 +1,415 @@
+Apatite-TTS integration notes
+=============================
+
+Apatite-TTS is delivered as one hardened block, ``apatite_tts``, routed on met1 to met4 with its supply straps on met5. These notes give what chip integration needs to place, power, clock, time and test it. The function at the ports is specified in the Apatite-TTS interface, and the design in the Apatite-TTS specification. Figures come from release run K (runs/2026-12-21-release-1.0.rst) unless a line names another run, and the block's sign-off state is given under Open items.
+
+Views
+-----
+
+``make views`` writes the views from the final database (``7_eco.odb``) into ``build/backend/views``. ``make check-views`` reads them back and fails when one does not read or its pins differ from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``apatite_tts.gds``
+     - routed and filled layout, cells and SRAMs included
+   * - ``apatite_tts.lef``
+     - abstract: outline, signal pins, met5 straps as ``VPWR`` and ``VGND`` pins, obstructions
+   * - ``apatite_tts_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - timing models, one corner per file
+   * - ``apatite_tts.v``, ``apatite_tts_power.v``
+     - netlist without and with power pins, fill cells left out
+   * - ``apatite_tts_ss_100C_1v60.spef`` and the same for tt and ff
+     - parasitics of each corner
+   * - ``apatite_tts_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode, flattened to ports and leaf pins
+   * - ``apatite_tts_model.sdc``
+     - the func constraints that the timing models were written from
+
+The scan order file, ``scan_order.txt``, is written by the scan-shift check on the final database, which ``make signoff`` runs, to ``build/checks/final/scan_shift`` (Scan). The approved cell list is built by ``make approved-cells`` (Approved cells).
+
+Outline
+-------
+
+The block is a rectangle of 3125.24 x 2091.68 um (6,537,002 um2) with its origin at the lower-left corner and no rotation. The core starts at (10.12, 10.88) um and is 3105.00 x 2069.92 um, in 761 rows of the ``unithd`` site. The die margin holds only the pins and the met5 straps' ends. The block holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` and one ``sky130_sram_1kbyte_1rw1r_32x256_8``, placed at the positions given in the specification's Macro field section.
+
+Pins
+----
+
+Every signal pin is a short stub at the die edge. Port p of each lane edge lies within the height of SRAM row p, port 0 to the south, so each lane controller faces its own row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 10 30
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - position (die coordinates)
+   * - west
+     - ``rxP_*`` and ``rxP_credit`` of port P
+     - 184
+     - met3
+     - port 0 at y 106.42 to 513.74 um, port 1 596.02 to 1003.34, port 2 1086.30 to 1493.62, port 3 1575.90 to 1983.22, pitch 8.84 to 9.52 um
+   * - east
+     - ``txP_*`` and ``txP_credit`` of port P
+     - 184
+     - met3
+     - the same heights as the west edge, port by port
+   * - north
+     - ``tc_*`` and ``reg_*``, ``reg_clk`` at x 1911.53 um
+     - 86
+     - met2
+     - x 1804.35 to 3107.53 um, pitch 15.18 to 15.64 um
+   * - south
+     - ``clk`` at x 1078.47 um, ``rst_n``, ``lane_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 23
+     - met2
+     - x 968.53 to 1188.41 um, pitch 9.66 to 10.12 um
+
+Each pin is 1 um deep from the edge, 0.30 um wide on met3 and 0.14 um wide on met2.
+
+The ``rxP_*`` and ``txP_*`` groups face the lane controllers and should be routed to them without crossing another group.
+
+Abstract and obstructions
+-------------------------
+
+The abstract obstructs the whole outline on li1 and met1 to met4, so the chip routes no signal across the block on those layers. Signal pins are reached from outside the outline at the die edge. Met5 carries only the block's supply straps, which are its ``VPWR`` and ``VGND`` pins, and is left free elsewhere so that the chip grid can reach them. The chip should keep its own signals off met5 over the block, as the block does.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - net
+     - straps
+     - y of first and last
+     - layer and size
+   * - ``VPWR``
+     - 76
+     - 38.08 and 2078.08 um
+     - met5, 1.6 um wide, 27.2 um pitch, full width
+   * - ``VGND``
+     - 76
+     - 24.48 and 2064.48 um
+     - met5, 1.6 um wide, 27.2 um pitch, full width
+
+The y figures are strap centres. The chip grid must meet each strap at both the west and the east edge of the outline, on met5 at the strap's own y. The SRAMs are fed from the same straps through their met4 rings, so no other supply pin exists.
+
+The block was judged with its supplies fed at the 152 strap ends (the ``power.sources`` of the sign-off configuration). On the workload run at 13.333 ns, its static drop at tt was 6.47 mV (0.36%) on ``VPWR`` and 6.63 mV (0.37%) on ``VGND``, for 119.57 mW of total power. These are estimates, because each SRAM is taken as 5 mW from its typical view. The drop of the chip grid up to the strap ends adds to the block's. Of the 3% limit, the block uses 0.37%, and the chip grid may use the remaining 2.63% (47 mV of the 54 mV at 1.80 V) up to the strap ends.
+
+Clocks
+------
+
+``clk`` (75 MHz, pin on the south edge) and ``reg_clk`` (25 MHz, pin on the north edge) each have their own tree inside the block, and are asynchronous to each other in functional mode. The chip supplies each at its pin with a slew within the SDC's driving cell (``sky130_fd_sc_hd__buf_4``). Insertion delay from each pin to the register clock pins, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 17 17
+
+   * - clock, corner
+     - registers
+     - all registers, min to max
+     - mean, all registers
+     - mean, input and output registers
+     - SRAM clock pins, min to max
+   * - ``clk``, ss
+     - 5,601
+     - 3.637 to 4.758 ns
+     - 4.267 ns
+     - 4.254 and 4.288 ns
+     - 3.785 to 4.700 ns
+   * - ``clk``, tt
+     - 5,601
+     - 2.037 to 2.694 ns
+     - 2.415 ns
+     - 2.442 and 2.452 ns
+     - 2.167 to 2.688 ns
+   * - ``clk``, ff
+     - 5,601
+     - 1.339 to 1.782 ns
+     - 1.604 ns
+     - 1.627 and 1.643 ns
+     - 1.438 to 1.781 ns
+   * - ``reg_clk``, ss
+     - 92
+     - 1.042 to 1.187 ns
+     - 1.145 ns
+     - 1.126 and 1.164 ns
+     -
+   * - ``reg_clk``, tt
+     - 92
+     - 0.594 to 0.681 ns
+     - 0.655 ns
+     - 0.644 and 0.667 ns
+     -
+   * - ``reg_clk``, ff
+     - 92
+     - 0.401 to 0.464 ns
+     - 0.445 ns
+     - 0.437 and 0.453 ns
+     -
+
+The input registers lie within 0.427 ns of the register mean at ss and the output registers within 0.404 ns, inside the 0.5 ns that the port budgets allow.
+
+Port budgets inside the block count from the mean arrival at the port registers, so the chip's clock plan should take the mean of the input and output registers as the block's latency. The timing models include these delays in their arcs from each clock pin. With the tester's clocks in shift and capture, ``clk`` and ``reg_clk`` must arrive in phase at the block's pins from one timing generator.
+
+Port budgets
+------------
+
+The block takes the outside delays below as its constraints, each from the mean clock arrival at its port registers. The chip must meet the outside share, which covers the lane controller's own register and the wire between the two blocks. A hold check uses a minimum outside delay of 0 ns at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 24
+
+   * - ports
+     - clock
+     - outside (chip)
+     - inside (block)
+     - worst slack at ss, routed block (views timing)
+   * - ``rxP_valid``, ``_data``, ``_end``, ``_vc`` in
+     - clk, 13.333 ns
+     - 6.0 ns
+     - 6.93 ns
+     - 1.746 ns (``rx1`` control)
+   * - ``rxP_credit`` out
+     - clk
+     - 6.0 ns
+     - 6.93 ns
+     - 0.799 ns (``rx0_credit``)
+   * - ``txP_valid``, ``_data``, ``_end``, ``_vc`` out
+     - clk
+     - 5.3 ns
+     - 7.63 ns
+     - 4.183 ns
+   * - ``txP_credit`` in
+     - clk
+     - 5.3 ns
+     - 7.63 ns
+     - 4.272 ns
+   * - ``tc_valid``, ``tc_value`` in
+     - clk
+     - 6.7 ns
+     - 6.23 ns
+     - 3.042 ns
+   * - ``lane_rst_n`` out
+     - clk
+     - 5.3 ns
+     - 7.63 ns
+     - 6.070 ns
+   * - ``reg_*`` in and out
+     - reg_clk, 40 ns
+     - 16 ns
+     - 23.6 ns
+     - 21.042 ns
+   * - ``scan_*`` (shift and capture)
+     - clk and reg_clk, 40 ns
+     - 16 ns
+     - 23.6 ns
+     - met at every corner (sign-off, shift and capture)
+
+Left to the chip:
+
+- ``rst_n`` and ``reg_rst_n`` are asynchronous, with no budget inside the block beyond the ``set_max_delay`` of 13.333 ns from each pin. Their release is synchronized inside.
+- ``lane_rst_n`` is driven to the lane controllers on both sides, and its wire on the chip must meet the tighter east budget to the farther of them.
+- The drivers and loads of the SDC (``sky130_fd_sc_hd__buf_4``, 10 fF) stand for the chip's. A stronger load or a weaker driver must be timed at the top.
+
+Resets
+------
+
+The resets are specified in the interface's Resets and Lane controllers sections. For integration:
+
+- ``rst_n`` is asserted asynchronously for at least one ``reg_clk`` period (40 ns) and may be released at any time. It clears the core, and ``lane_rst_n`` follows it.
+- ``reg_rst_n`` is asserted asynchronously for at least 40 ns, with at least five ``reg_clk`` cycles between two pulses. It clears only the register port.
+- ``lane_rst_n`` is the reset of the lane controllers' credit and frame state, and must be used without a synchronizer of their own. It falls with ``rst_n`` and rises one ``clk`` cycle after the core leaves reset. While it is low, each lane controller holds ``rxP_valid`` and ``txP_credit`` low, clears its credit counts, drops the frame that it was sending and ends the frame that it was receiving with an EEP. From the following edge it samples the core's initial credits and may give its own.
+- No other reset may clear the lane controllers' credit state, or credits are lost on one side.
+
+Scan
+----
+
+Scan is full, with nine chains that hold every flop of the block. The SRAMs are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - flops
+     - ports
+   * - 0
+     - ``clk``
+     - 698
+     - ``scan_in[0]`` to ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 698
+     - ``scan_in[1]`` to ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 697
+     - ``scan_in[2]`` to ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 698
+     - ``scan_in[3]`` to ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 697
+     - ``scan_in[4]`` to ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 700
+     - ``scan_in[5]`` to ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 698
+     - ``scan_in[6]`` to ``scan_out[6]``
+   * - 7
+     - ``clk``
+     - 697
+     - ``scan_in[7]`` to ``scan_out[7]``
+   * - 8
+     - ``reg_clk``
+     - 92
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+The chains hold 5,675 flops with none left off, as traced on the final netlist of release run K.
+
+- In shift mode ``test_mode`` and ``scan_en`` are 1 and the chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 25 MHz. In capture mode ``test_mode`` is 1 and ``scan_en`` is 0 for the capture pulse.
+- ``clk`` and ``reg_clk`` must come from one 40 ns timing generator in phase, because ``scan_en`` reaches the chains of both clocks.
+- With ``test_mode`` at 1 each reset synchronizer passes its reset pin straight through, and the tester holds ``rst_n`` and ``reg_rst_n`` high, changing them only while the clocks are stopped. Every clock gate is open while ``scan_en`` is 1.
+- In functional mode ``test_mode`` and ``scan_en`` must be held at 0, and each ``scan_out`` is then held low.
+- The order file ``scan_order.txt`` gives one line per flop from ``scan_in`` to ``scan_out``: chain, position from 1, and instance name as in the netlist view. It is traced from the final netlist by ``tests/cases/scan_shift/scan_chains.tcl``, and the same check shifts a pattern through every chain in simulation.
+
+Timing models
+-------------
+
+Each model was written by OpenROAD's ``write_timing_model`` from the routed database with that corner's extracted parasitics, in a session with that corner alone. With several corners loaded, the fast model gets the slow corner's clock-to-output, which would hide hold misses at the top. The models were written from the func constraints without the driving cell on ``clk`` and ``reg_clk``, because its delay would otherwise be counted into every arc while the chip adds its own clock driver.
+
+``make views-timing`` compares the ss model with the block's own timing. It times the routed block flat with its ss SPEF, and an empty top that holds only the block's ss model, both under the model SDC's port and clock commands, and gives the worst slack of each port group. On release run K (func, ss, ns, model minus block):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 14 14 14 13 13
+
+   * - port group, worst of the four ports
+     - dir
+     - setup, block
+     - setup, model
+     - setup difference, range over ports
+     - hold, block
+     - hold difference, range over ports
+   * - ``rxP`` data
+     - in
+     - 3.669
+     - 3.859
+     - 0.190 to 0.308
+     - 0.827
+     - 0.262 to 0.327
+   * - ``rxP`` control
+     - in
+     - 1.746
+     - 2.136
+     - 0.296 to 0.390
+     - 0.862
+     - 0.262 to 0.277
+   * - ``rxP_credit``
+     - out
+     - 0.799
+     - 1.299
+     - 0.443 to 0.500
+     - 2.193
+     - 0.326 to 0.464
+   * - ``txP`` data
+     - out
+     - 4.294
+     - 4.661
+     - 0.312 to 0.367
+     - 1.284
+     - 0.279 to 0.322
+   * - ``txP_credit``
+     - in
+     - 4.272
+     - 4.567
+     - 0.272 to 0.295
+     - 0.752
+     - 0.283 to 0.446
+   * - ``txP`` control
+     - out
+     - 4.183
+     - 4.555
+     - 0.300 to 0.372
+     - 1.155
+     - 0.271 to 0.351
+   * - time codes
+     - in
+     - 3.042
+     - 3.312
+     - 0.270
+     - 1.417
+     - 0.274
+   * - register port
+     - in
+     - 21.042
+     - 21.159
+     - 0.117
+     - 0.429
+     - 0.075
+   * - register port
+     - out
+     - 21.521
+     - 21.672
+     - 0.151
+     - 1.224
+     - 0.118
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     - 12.993
+     - 14.311
+     - 1.318
+     - -
+     - -
+   * - ``lane_rst_n``
+     - out
+     - 6.070
+     - 6.353
+     - 0.283
+     - 1.298
+     - 0.278
+
+The full table, port by port, is ``apatite_tts_timing_ss_100C_1v60.txt`` in the view folder.
+
+The models carry no on-chip variation. The block is timed with 5% OCV on cells and nets, so the model reads 0.12 to 0.50 ns more setup slack and 0.08 to 0.46 ns more hold slack than the block at the port groups. With the derates taken off the block, the two agree within 0.075 ns on setup and 0.12 ns on hold (run J's database). The chip must therefore time the block with its own OCV derate on the model's arcs, or time the block flat with the netlist and SPEF. The reset pins read 1.3 ns more setup slack in the model, because the ``set_max_delay`` on ``rst_n`` and ``reg_rst_n`` is not carried into the model. The models are written in func mode, so the scan and test ports have no arcs, and ``rxP_credit[7:4]``, ``txP_credit[7:4]`` and ``txP_vc[2]`` have none either, because they are constant with four VCs. Setup and hold constraints in the models do not vary with input slew.
+
+Approved cells
+--------------
+
+The block uses only cells of the approved subset of sky130_fd_sc_hd. ``flow/approved_cells.tcl`` builds the list from the installed kit's typical Liberty and cell LEF, and ``make approved-cells`` writes it to ``flow/approved_cells.txt``. It removes 171 of the kit's 437 cells and keeps 266 by the rules in the specification's Approved cells section. Every checkpoint of the flow, the final one included, holds no instance outside the list.
+
+Estimates
+---------
+
+The SRAM views are typical only. These figures therefore rest on estimates:
+
+- every timing path into or out of an SRAM, at every corner (the SRAMs carry a 10% derate in their place)
+- the SRAM share of the power and of the static drop (5 mW per SRAM)
+- the timing models' arcs that pass an SRAM, which none of the port groups does
+
+Open items
+----------
+
+Release 1.0 is not signed off. These misses of release run K are open, each with its record in ``runs/`` and a row in ``signoff/pending``:
+
+- Setup in func at ss misses by 0.110 ns on five ``u_route_lookup`` endpoints of port 0 (``rx0_*`` to the route lookup), 0.357 ns in all. The chip sees no effect at the ports, whose budgets all meet, but the block does not close 75 MHz at ss by 0.8%.
+- 241 pins are over the 0.5 ns slew limit at ss and 14 at tt, all inside the block. None is at a port.
+- The timing models carry no on-chip variation and no arcs for the scan and test ports (Timing models).
+
+Gate-level simulation failed in run K on two faults of the bench, which are fixed in the release commit and pass on run K's netlists. Every other sign-off check passes, hold and the clock slew limit included.

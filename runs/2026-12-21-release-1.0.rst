@@ -1,0 +1,204 @@
+Release 1.0: run K
+==================
+
+Run K is one uninterrupted ``make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 17f420e beside the project's checkout, with an empty HOME, started at 03:42:52 and ended at 07:08:53 (3 hours 26 minutes). It is the first sign-off of the flow with the 350 um west region, the reworked clock tree stage (150 um leaf span), the repair margins and the ECO round's antenna repair. Its verdict:
+
+::
+
+   SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: gatesim, antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+The block is not signed off. Release 1.0 is made from run K's database, as the statement of work allows once a target has missed three different, well-founded attempts. The commits after 17f420e change no stage of the layout flow and no constraint. They add the views' read-back check and timing comparison, the scan order file and the tt clock report, two bench fixes (below), and documents. The views, their checks and the tt clock report below were made at the release commit from run K's final database.
+
+Stages
+------
+
+Each figure is from the stage's own report in the clone's build folder. Times are from ``logs/times.txt``. Back-end stages ran at 8 pinned threads and the two detailed routes at 14, beside one placement trial at 4 threads (runs/2026-12-21-placement-buffers.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - func setup at ss (ns)
+     - func hold at ff (ns)
+     - other figures
+   * - synthesis
+     - 43 (Yosys)
+     - -
+     - -
+     - 35,306 cells
+   * - global placement, repair, timing repair
+     - 770 + 35 + 37
+     - +0.051 (ideal clocks)
+     - -
+     - ingress lookup +0.446, SRAM write +0.051, frame lists +1.497
+   * - clock tree
+     - 166
+     - +0.064
+     - +0.091
+     - 48,204 cells
+   * - global route
+     - 475
+     - -0.184 (SRAM write)
+     - +0.099
+     - 0 overflow in both passes, 0 antenna violations
+   * - detailed route
+     - 2,978
+     - -0.165 (extracted; SRAM write -0.165, ingress -0.089)
+     - +0.080
+     - 0 router markers, 0 antenna violations; 50,024 cells
+   * - ECO round, fill, GDS
+     - 3,540 + 38
+     - -0.110 (extracted; ingress -0.110, SRAM write -0.103), TNS -0.357
+     - +0.089
+     - 0 router markers; 6 antenna nets after routing, 0 after one diode round; 50,735 cells, 487,566 um2
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run K
+     - run J
+   * - setup, func at ss
+     - -0.110 ns, 5 of 12,069 endpoints, TNS -0.357 ns
+     - -0.450 ns, 26 endpoints, TNS -3.473 ns
+   * - hold
+     - met in func, shift and capture at every corner
+     - met
+   * - clock pin slew at tt
+     - passes (every pin within 150 ps)
+     - 359.69 ps, 127 of 5,675 pins over
+   * - slew at ss (0.5 ns)
+     - 241 pins over (14 at tt)
+     - 952 (7 at tt)
+   * - antenna
+     - passes
+     - 3 nets over on met1
+   * - DRC, LVS
+     - DRC passes (3 of 3, the kit's KLayout deck; density not checked), LVS passes (11 of 11)
+     - pass
+   * - power, static IR drop (estimates)
+     - 119.57 mW, 0.36% and 0.37%
+     - 120.31 mW, 0.37% and 0.38%
+   * - gate-level simulation
+     - 21 of 24 runs pass
+     - 24 of 24
+
+The clocks and antenna checks are listed as failed only because their rows in signoff/pending found nothing failing beneath them (``nothing fails under the pending row apatite_tts:clocks: remove the row``). Both rows are removed.
+
+Gate-level simulation
+---------------------
+
+Three runs failed, and both causes are in the bench:
+
+- ``test=streams`` failed on the synthesized and the final netlist from every start (three random ones and all ones), with ``push beside pop: head word out -4 cycles after the time code`` (7 on the RTL). The case was added after run J. It writes rows 5 and 6 of the schedule while slot 4 runs, after the slot unit has already prefetched row 5, and a written row takes effect the next time it is read (the interface's Slot schedule section). The probe therefore met the row 5 that stood before the write. The RTL bench and a netlist run from a zero start see a zero row, which closes the gate as the case intended, and every other start sees an open one. The probe now sends a time code for slot 6 first, so that slot 5 is unexpected and its row is read again.
+- ``test=core_reset`` failed on the final netlist only, with ``scan_out is 100000000 in functional mode``. The bench changed ``test_mode`` at the negative edge at which it samples ``scan_out``, and the final netlist drives ``scan_out[8]`` through an AND with ``test_mode`` from a register port flop without reset (``access_write_data[22]``). The synthesized netlist ties ``scan_out`` low, and in run J chain 8 ended on a flop that the reset clears. ``test_mode`` now changes 3.3 ns after the edge.
+
+With these fixes (583adf4), ``signoff run --only design,gatesim`` on run K's netlists passes 24 of 24, and the function checks (bench, coverage and mutants, with survivors 5 and 93 as before) pass on the RTL.
+
+Setup
+-----
+
+The five failing endpoints are ``u_route_lookup.route_port`` and ``route_valid`` bits of port 0, from its west-edge input registers. The worst path:
+
+::
+
+   fail setup/func/ss_100C_1v60: -0.10998 ns (at least 0), g_port[0].u_buffer_manager.input_data[1]$_DFF_PN0_/Q to u_route_lookup.route_port[1]$_DFF_PN0_/D; 5 of 12,069 endpoints miss, by 0.357 ns in all
+
+The ECO stage's report gives the SRAM write class at -0.103 ns, on word_vc of port 0 to ``addr0`` of its low SRAM, though sign-off finds none of those endpoints failing. Both classes cross the field in chains of buffers that the timing-driven placement kept from an overflow of 0.63. The placement trial without them (runs/2026-12-21-placement-buffers.rst) gains 1.65 ns on the ingress class at global route but loses 0.03 ns on the SRAM write class, so it is not in the flow.
+
+Electrical
+----------
+
+Of the 241 pins over 0.5 ns at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - pins
+     - cause
+   * - clock buffer inputs below the route table's clock gates
+     - 166
+     - the tree stage splits each ``table_group[*].group_clock`` net by load spread and hangs each new buffer below the previous one, so up to four split buffers stand in series with long wires between
+   * - antenna diodes
+     - 45
+     - two nets, each driven by an ECO ``rebuffer`` cell and carrying seven or more diodes (0.785 ns, the worst, and all 14 misses at tt)
+   * - main clock tree
+     - 14
+     - the outputs of the level-5 buffers ``clkbuf_5_4_0_clk_regs`` and ``clkbuf_5_5_0_clk_regs`` and 12 leaf buffer inputs below them, split leaves included
+   * - placement buffers, logic pins, repair buffers
+     - 6, 5, 4
+     -
+   * - SRAM address pin
+     - 1
+     - ``addr0[0]`` of port 0's high SRAM, held to the SDC's 0.5 ns in place of the view's 0.04 ns
+
+The count is sign-off's, and the classes were read from its slew report (``timing/func/ss_100C_1v60/max_slew.rpt``), pins over 0.5 ns, each pin once. The tree stage also leaves split buffers that drive nothing (17 ``RSZ-0104`` warnings at global route, such as ``clknet_clkbuf_5_6_0_clk_regs_split194_split195 only has one pin``).
+
+Clock
+-----
+
+The clock report of the final database, with extracted parasitics (tt from the release commit's report, in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk registers, min to max (ns)
+     - mean
+     - input registers, largest offset from the mean
+     - output registers, largest offset
+     - SRAM clock pins, min to max
+   * - ss
+     - 3.637 to 4.758
+     - 4.267
+     - 0.427
+     - 0.404
+     - 3.785 to 4.700
+   * - tt
+     - 2.037 to 2.694
+     - 2.415
+     - 0.272
+     - 0.256
+     - 2.167 to 2.688
+   * - ff
+     - 1.339 to 1.782
+     - 1.604
+     - 0.175
+     - 0.163
+     - 1.438 to 1.781
+
+The port registers stay within the 0.5 ns tolerance at every corner. Every clock pin is within 150 ps at tt.
+
+Views
+-----
+
+At the release commit, ``make views check-views views-timing`` on run K's final database wrote every view and read them back:
+
+::
+
+   views: lef apatite_tts 3125.24 by 2091.68 at 0 0, 477 signal pins, VPWR and VGND on met5, obstructions on li1 met1 met2 met3 met4 nwell pwell
+   views: ss_100C_1v60 u_block bound to LEF apatite_tts and Liberty apatite_tts_ss_100C_1v60, 477 Liberty pins, 56 without arcs
+   views: gds top apatite_tts, box (0,0;3125.24,2091.68), 479 labels, signal labels by edge {'east': 184, 'north': 86, 'south': 23, 'west': 184}
+   VIEWS PASS
+
+Each bad copy fails the check, as it must:
+
+::
+
+   VIEWS_FAULT=lef:     views: FAIL lef: reg_we missing ... (exit 2)
+   VIEWS_FAULT=liberty: views: FAIL ss_100C_1v60 liberty: reg_we missing ... VIEWS FAIL (4)
+   VIEWS_FAULT=gds:     views: FAIL gds labels: reg_we missing ... VIEWS FAIL (3)
+
+The ss timing model reads 0.12 to 0.50 ns more setup slack and 0.08 to 0.46 ns more hold slack at the port groups than the routed block, because the models carry no on-chip variation (doc/integration.rst, Timing models). The views-timing step's own failure, a path timed on one side only, was not seen to fail on a bad input.
+
+Not run or not checked
+----------------------
+
+- Run K's own view step wrote the abstract of commit 17f420e, which still obstructed met5. The views of the release are those of the release commit, written from the same database.
+- The bench fixes were checked by ``signoff run --only design,gatesim`` on run K's netlists and by the function checks on the RTL, not by a second full run.
+- The scan order file was traced from run K's final netlist with the release commit's script.

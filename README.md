@@ -4,52 +4,71 @@ Apatite-TTS is the four-port time-triggered SpaceFibre switching core of a paylo
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed and filled final database of release run J (runs/2026-12-20-release.rst): `make signoff` in a clean clone of commit 20abb3f, on the 700 um west region. runs/layout_placed.png is the placement of the 350 um west region that the flow uses since commit 881694d.
+The picture is the routed and filled final database of release run K.
 
-## Targets and results
+## Release 1.0
 
-The design is **not signed off**. Release run J is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit 20abb3f with an empty HOME, placed so that the lock is compared (3 hours 51 minutes beside other runs): synthesis, placement, clock tree, global and detailed routing, the ECO round, fill and GDS, the hand-off views at ss, tt and ff, the routed picture, the own scan-shift, four-state and reset-domain checks on the final database (all pass), and the full `signoff run` in func, shift and capture at every corner. Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: antenna; open: slack, clocks, electrical`. The lock, the die-area goal, DRC and LVS pass. Hold meets in every mode at every corner, and the port registers are within the 0.5 ns tolerance. Figures in the table come from run J unless the row names another run; runs/signoff.csv holds its recorded figures.
+Release 1.0 is made from release run K (runs/2026-12-21-release-1.0.rst): one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit 17f420e with an empty HOME, placed so that the lock is compared (3 hours 26 minutes). Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 25 passed; failed: gatesim, antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, record`.
 
-The flow has changed since commit 20abb3f, and no sign-off run has been made on the changes yet: the ECO round repairs antennas before its detailed route (f7882ba), the west region is 350 um (881694d), repairs keep 20% slew and capacitance margin, and the clock tree stage splits long clock nets (693a624, leaf span 150 um since 1e5859d). The 350 um floorplan with the new tree (commit 693a624, leaf span 200 um) reads -0.182 ns of func setup at ss after detailed routing, against run J's -0.566 ns at the same stage, and -0.248 ns after its ECO round, with 0 router markers, 0 antenna violations and 157 slew misses at ss, by the stages' own reports with extraction (runs/2026-12-20-ingress.rst, picture runs/layout_routed_350.png).
+**The block is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stand in signoff/pending with their causes after three attempts each. Gate-level simulation failed in run K on two bench faults, which are fixed at commit 583adf4, and the clocks and antenna checks failed only on pending rows that had nothing left beneath them, which are removed. Everything else passes, the lock and the die-area goal included.
+
+The commits after 17f420e change no layout stage and no constraint. They add the views' read-back check and timing comparison, the scan order file, the tt clock report, the two bench fixes, and documents. The hand-off views listed below were made at the release commit from run K's final database. Figures in the table come from run K unless the row names another run, and runs/signoff.csv holds its recorded figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | bench, workload run (runs/2026-12-20-function.rst) |
-| header latency | at most 8 cycles, no spread | 8 and 8 | bench, latency run |
-| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup -0.450 ns at ss, 26 of 12,069 endpoints, extracted | run J sign-off |
-| register port, scan shift | 25 MHz | shift mode: setup and hold met at every corner | run J sign-off |
-| hold | 50 ps uncertainty, also at ff | met in func, shift and capture at every corner (+0.050 ns func at ff) | run J sign-off |
-| clock at port registers | within 0.5 ns of the register mean | met at every corner; 0.295 ns at ss on the clock report | run J sign-off, 7_eco clock report |
-| clock slew | 150 ps at tt | 359.69 ps (127 of 5,675 clock pins over) | run J sign-off |
-| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | sdc and constrained checks pass | run J sign-off |
+| throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | run K sign-off, bench workload run |
+| header latency | at most 8 cycles, no spread | 8 and 8 | run K sign-off, bench latency run |
+| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup -0.110 ns at ss, 5 of 12,069 endpoints, TNS -0.357 ns, extracted | run K sign-off |
+| register port, scan shift | 25 MHz | shift mode: setup and hold met at every corner | run K sign-off |
+| hold | 50 ps uncertainty, also at ff | met in func, shift and capture at every corner | run K sign-off |
+| clock at port registers | within 0.5 ns of the register mean | met at every corner; input registers 0.427 ns and output registers 0.404 ns at ss | run K sign-off, clock report |
+| clock slew | 150 ps at tt | every clock pin within the limit | run K sign-off |
+| slew | 0.5 ns at every corner | 241 pins over at ss, 14 at tt, 166 of them below the route table's clock gates | run K sign-off |
+| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | sdc and constrained checks pass; worst inside slack 0.799 ns (`rx0_credit`) | run K sign-off, views timing |
 | latency structure | 8 cycles for every frame | 8 for every frame of the latency run | bench |
-| outline | 1.5:1, 46% utilization, die 6,530,000 to 6,544,000 um2 | die 3125.24 x 2091.68 um (6,537,002 um2), core 3105.00 x 2069.92 um, 46.0% from 491,175 um2 of placed cells; goals check passes | run J sign-off, doc/specification.rst |
-| layers | signals met1 to met4, met5 supply only | routing check passes | run J sign-off |
-| antennas | no net over the rule | 3 nets over on met1 | run J sign-off |
-| DRC and LVS | clean | DRC passes (3 of 3, the kit's KLayout deck, done 46 minutes into the sign-off run); LVS passes (11 of 11) | run J sign-off |
-| power | estimate for the IR drop | 120.31 mW on the workload run at 13.333 ns (estimate: the SRAMs have typical views only) | run J sign-off |
-| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.37% and 0.38%, fed at the 152 met5 strap ends (estimate: the SRAMs have typical views only) | run J sign-off |
-| approved cells | zero instances outside the list at every checkpoint | 0 after synthesis, placement, clock tree, global route, detailed route, fill and ECO | run J stage checks |
-| cells | planned 35,000, ceiling 70,000 | 35,306 synthesized; 53,433 after the ECO round, with tree, hold buffers and diodes | run J |
-| mutants | 85% of the draw | 29 of 30 and 19 of 20 control (mutants check passes) | run J sign-off, runs/2026-12-20-function.rst |
-| coverage | 90% lines and branches | 100% and 100% (coverage check passes) | run J sign-off |
+| outline | 1.5:1, 46% utilization, die 6,530,000 to 6,544,000 um2 | die 3125.24 x 2091.68 um (6,537,002 um2), core 3105.00 x 2069.92 um; goals check passes | run K sign-off, doc/specification.rst |
+| layers | signals met1 to met4, met5 supply only | routing check passes | run K sign-off |
+| antennas | no net over the rule | none | run K sign-off |
+| DRC and LVS | clean | DRC passes (3 of 3, the kit's KLayout deck; density not checked); LVS passes (11 of 11) | run K sign-off |
+| power | estimate for the IR drop | 119.57 mW on the workload run at 13.333 ns (estimate: the SRAMs have typical views only) | run K sign-off |
+| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.36% on VPWR and 0.37% on VGND, fed at the 152 met5 strap ends (estimate) | run K sign-off |
+| approved cells | zero instances outside the list at every checkpoint | 0 at every checkpoint from synthesis to the ECO round | run K stage checks |
+| cells | planned 35,000, ceiling 70,000 | 35,306 synthesized; 50,735 after the ECO round, with tree, hold buffers and diodes | run K |
+| gate-level simulation | every bench run on both netlists | 21 of 24 in run K; 24 of 24 on run K's netlists with the bench of 583adf4 | run K sign-off, `signoff run --only gatesim` |
+| mutants | 85% of the draw | 29 of 30 and 19 of 20 control (mutants check passes) | run K sign-off |
+| coverage | 90% lines and branches | 100% and 100% (coverage check passes) | run K sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/, R1 to R20), the full RTL of every unit with all nine SRAMs, frozen at commit 613aece with the outline fixed from its measured cell area, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, synthesis, the floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing, ECO, fill and GDS stages, the hand-off views (abstract, netlist, SDC, and a Liberty model and SPEF for each corner), `make signoff` in one run from a clean checkout with the lock compared, and the scan shift, four-state and reset-domain checks, which pass on the final netlist of run J. In run J's sign-off the function, logic and layout checks pass except antennas: bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS and the goals, and in timing the hold, port-skew, constraint and exception checks. The CI run of commit 698e903 (`.ci/run` in a clean clone with an empty HOME, 26 minutes 31 seconds) passed every step, with the 350 um placement at +0.051 ns; later commits change this README only.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, and `make signoff` in one run from a clean checkout with the lock compared. In run K the own scan-shift, four-state and reset-domain checks pass on the final database, and so do these sign-off checks: lock, design, size, structure, bench, coverage, equivalence, mutants, crossings, placement, grid, parasitics, corners, power, macros, RTL match, IR drop, constraints, exceptions, SDC, routing, LVS, DRC and the goals. The antenna and clocks checks found no miss and failed only on their stale pending rows. Hold, port skew and clock slew meet at every corner. At the release commit, the views check passes on run K's views and fails on each bad copy, and gate-level simulation passes 24 of 24 on run K's netlists.
 
-Open, each with its record and a row in signoff/pending:
+Open, each with its record:
 
-- setup in func at ss: -0.450 ns in run J, on the paths from the west-edge input registers to the route lookup across the west region and the field. The 350 um west region and the new tree read -0.182 ns after detailed routing and -0.248 ns after the ECO round (runs/2026-12-20-ingress.rst), not yet through sign-off. Fences and fixed seeds for the ingress logic lost at placement and global route.
-- clock slew at tt (359.69 ps against 150 ps) and slews at ss: the tree stage now splits long clock nets and relays the port wires (runs/2026-12-20-clock.rst), not yet through sign-off. On the 350 um floorplan no clock pin reads over 150 ps at tt on global-route estimates (117 ps worst), at a cost of 0.1 ns of setup on the SRAM write class at that stage.
-- electrical (952 slews at ss) and antennas (3 nets): with repair margins and the ECO round's antenna repair, the ECO round of the 350 um run ends with 0 antenna violations and 157 slew misses at ss in its own report, 100 of them clock buffer inputs below trunks that the tree stage keeps whole; not yet through sign-off.
-- the review of the 350 um west region (doc/design_review.rst, R21 to R23): the timing budget tables still give the old distances, and the `rx_credit` registers stand in the east region, 1.8 to 2.5 mm from their pins.
-- placed timing swings between placements by about 1 ns in the buffer managers' read paths (runs/2026-12-20-placement.rst). No cause was isolated. On the 350 um floorplan the frame lists have +1.497 ns at placement and +0.546 ns after detailed routing.
-- mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
+- Setup in func at ss: -0.110 ns on five `u_route_lookup` endpoints of port 0, and -0.103 ns on the SRAM write class in the ECO stage's report. Both cross the macro field in chains of buffers that the timing-driven placement keeps from an early overflow. Placement without them gains 1.65 ns on the ingress class at global route, but the SRAM write class then sets the worst slack (runs/2026-12-21-placement-buffers.rst). The next step is that change together with the write pointers placed beside each row's write pins (doc/design_review.rst, R22).
+- Slew at ss: 241 pins, 166 of them clock buffer inputs that the tree stage chains below the route table's clock gates, and 45 antenna diodes on two nets (runs/2026-12-21-release-1.0.rst).
+- The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
+- Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
+- Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
+
+## Hand-off views
+
+`make views` writes these from the final database into `build/backend/views`, and `make check-views` reads each one back in the tool that integration would use. doc/integration.rst gives the outline, pins, supplies, clocks, port budgets, resets, scan and the model's accuracy.
+
+| file | content |
+|---|---|
+| `apatite_tts.gds` | routed and filled layout |
+| `apatite_tts.lef` | abstract: met1 to met4 obstructed, met5 straps as `VPWR` and `VGND` pins |
+| `apatite_tts_ss_100C_1v60.lib`, `_tt_025C_1v80.lib`, `_ff_n40C_1v95.lib` | timing models, one corner each |
+| `apatite_tts.v`, `apatite_tts_power.v` | netlist without and with power pins |
+| `apatite_tts_<corner>.spef` | parasitics of each corner |
+| `apatite_tts_func.sdc`, `_shift.sdc`, `_capture.sdc` | constraints of each mode |
+| `apatite_tts_timing_ss_100C_1v60.txt` | the ss model against the routed block at each port group (`make views-timing`) |
+
+The scan order file is written by the scan-shift check on the final database, which `make signoff` runs, to `build/checks/final/scan_shift/scan_order.txt`. The approved cell list is built by `make approved-cells` (`flow/approved_cells.tcl`, reading the installed kit), which removes 171 of the kit's 437 cells and writes `flow/approved_cells.txt`.
 
 ## Building
 
-Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD-flow-scripts (synthesis only) in `$FLOW_HOME`, KLayout, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`. The build folder `build/` may be a link to a cache folder.
+Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD-flow-scripts (synthesis only) in `$FLOW_HOME`, KLayout with its Python module (`$PYTHON_EXE`), and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`. The build folder `build/` may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
@@ -57,14 +76,15 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make bench` | the testbench through `signoff` |
 | `make synth` | ORFS synthesis with the approved list |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make check-scan-shift`, `make check-four-state` | own checks on the placed netlist |
+| `make check-scan-shift`, `make check-four-state` | own checks on the placed netlist, or on another database with `CHECK_DB` |
 | `make check-reset-domains` | own check that no flop is cleared asynchronously by the other clock domain's reset |
 | `make backend`, `make views` | clock tree, routing, ECO, fill and GDS, and the hand-off views |
 | `make check-views` | own read-back of the hand-off views (LEF, Liberty, netlists, SDC, SPEF, GDS); `VIEWS_FAULT=lef`, `liberty` or `gds` checks a copy with one pin renamed, which must fail |
 | `make views-timing` | worst slack at each port group at ss, routed block against a top on the ss timing model, into `views/apatite_tts_timing_ss_100C_1v60.txt` |
-| `make signoff` | the whole flow to GDS, the own checks and the full `signoff run` (about 3 to 4 hours, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole flow to GDS, the views and own checks, and the full `signoff run` (about 3 to 4 hours, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make clock-wires` | each clock net's wire length per layer on the final database, and the trunks that carry register clock pins |
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
+| `make approved-cells` | the approved cell list from the installed kit |
 
 CI runs `.ci/run`, which calls `make ci`.
 
@@ -76,7 +96,7 @@ CI runs `.ci/run`, which calls `make ci`.
 | `tb/`, `model/` | testbench and reference model |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS synthesis settings, the approved cell list and its generator, our own Tcl stages |
-| `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface and design review |
+| `signoff/` | sign-off configuration, locked limits and the pending misses |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records, and signoff.csv, the figures of the last `--record` run |
-| `tests/cases/` | the scan shift and four-state checks |
+| `tests/cases/` | the scan shift, four-state, reset-domain and view checks |
