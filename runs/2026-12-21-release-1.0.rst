@@ -123,7 +123,7 @@ Of the 241 pins over 0.5 ns at ss:
      - cause
    * - clock buffer inputs below the route table's clock gates
      - 166
-     - the tree stage splits each ``table_group[*].group_clock`` net by load spread and hangs each new buffer below the previous one, so up to four split buffers stand in series with long wires between
+     - the tree stage splits the leaf nets of each gated tree by load spread and hangs each copy of a leaf buffer on the net that drove the original, here the tree's root net. The root net is never split, because its buffer is fed straight from the clock gate, so it ends up driving up to 19 leaf buffers over the table's area (0.762 ns at ``clkbuf_0_u_route_lookup.table_group[7].group_clock/X``). The next fix is to split the root net too, with the copy of its buffer beside the original on the gate's output
    * - antenna diodes
      - 45
      - two nets, each driven by an ECO ``rebuffer`` cell and carrying seven or more diodes (0.785 ns, the worst, and all 14 misses at tt)
@@ -137,7 +137,7 @@ Of the 241 pins over 0.5 ns at ss:
      - 1
      - ``addr0[0]`` of port 0's high SRAM, held to the SDC's 0.5 ns in place of the view's 0.04 ns
 
-The count is sign-off's, and the classes were read from its slew report (``timing/func/ss_100C_1v60/max_slew.rpt``), pins over 0.5 ns, each pin once. The tree stage also leaves split buffers that drive nothing (17 ``RSZ-0104`` warnings at global route, such as ``clknet_clkbuf_5_6_0_clk_regs_split194_split195 only has one pin``).
+The count is sign-off's, and the classes were read from its slew report (``timing/func/ss_100C_1v60/max_slew.rpt``), pins over 0.5 ns, each pin once. The tree stage also left one split buffer that drives nothing (``RSZ-0104`` at global route: ``Net clknet_clkbuf_5_6_0_clk_regs_split194_split195 only has one pin``). The port register moves that follow the split may have emptied its net, which was not traced.
 
 Clock
 -----
@@ -194,7 +194,12 @@ Each bad copy fails the check, as it must:
    VIEWS_FAULT=liberty: views: FAIL ss_100C_1v60 liberty: reg_we missing ... VIEWS FAIL (4)
    VIEWS_FAULT=gds:     views: FAIL gds labels: reg_we missing ... VIEWS FAIL (3)
 
-The ss timing model reads 0.12 to 0.50 ns more setup slack and 0.08 to 0.46 ns more hold slack at the port groups than the routed block, because the models carry no on-chip variation (doc/integration.rst, Timing models). The views-timing step's own failure, a path timed on one side only, was not seen to fail on a bad input.
+The ss timing model reads 0.12 to 0.50 ns more setup slack and 0.08 to 0.46 ns more hold slack at the port groups than the routed block, because the models carry no on-chip variation (doc/integration.rst, Timing models). The views-timing step fails when a port group is timed on one side only. It was seen to fail on a copy of the view folder whose ss model had the 14 timing groups of the ``tc_valid`` and ``tc_value`` pins taken out (a scratch copy made for this run, not kept in the repository):
+
+::
+
+   time codes      in          3.042        -        -       1.417        -        -
+   Error: views_timing.tcl, 158 timed on one side only: time codes input max, time codes input min
 
 Not run or not checked
 ----------------------
