@@ -87,7 +87,14 @@ Sign-off
      - 21 of 24 runs pass
      - 24 of 24
 
-The clocks and antenna checks are listed as failed only because their rows in signoff/pending found nothing failing beneath them (``nothing fails under the pending row apatite_tts:clocks: remove the row``). Both rows are removed.
+The clocks and antenna checks are listed as failed only because their rows in signoff/pending found nothing failing beneath them (``nothing fails under the pending row apatite_tts:clocks: remove the row``). Both rows are removed. With the pending file of the release commit, ``signoff run --only antenna,clocks,slack,electrical`` on run K's database gives:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 372 s
+   OPEN  electrical   22 of 28 items passed, 412 s
+   OPEN  slack        65 of 66 items passed, 412 s
+   PASS  clocks       24 of 24 items passed, 598 s
 
 Gate-level simulation
 ---------------------
@@ -138,6 +145,32 @@ Of the 241 pins over 0.5 ns at ss:
      - ``addr0[0]`` of port 0's high SRAM, held to the SDC's 0.5 ns in place of the view's 0.04 ns
 
 The count is sign-off's, and the classes were read from its slew report (``timing/func/ss_100C_1v60/max_slew.rpt``), pins over 0.5 ns, each pin once. The tree stage also left one split buffer that drives nothing (``RSZ-0104`` at global route: ``Net clknet_clkbuf_5_6_0_clk_regs_split194_split195 only has one pin``). The port register moves that follow the split may have emptied its net, which was not traced.
+
+Trial: splitting the gated trees' root nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the tree stage and global route again on run K's placement, with the tree stage's scripts changed in a scratch copy and nothing else. ``split_clock_net`` then also splits a net whose buffer is fed from a clock gate, when that net drives clock buffers (the trunk rule, copy beside the original, at least 12 loads over 300 um), and each call of ``split_clock_nets`` runs twice, so that a root net is split after its leaves have added their copies to it. Pins over the slew limit at ss in the stage's electrical report, each pin once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run K
+     - trial
+   * - clock tree (placement estimates)
+     - 52, 38 of them on the route table's gated trees
+     - 14, none on the gated trees
+   * - global route
+     - 281, 112 on the gated trees, 126 clock buffer pins in all
+     - 183, none on the gated trees, 14 clock buffer pins in all
+   * - setup WNS and TNS at global route
+     - -0.184 and -0.409 ns
+     - -0.185 and -0.519 ns
+   * - hold at ff at global route
+     - +0.099 ns
+     - +0.078 ns
+
+The gated trees' misses are gone at global route, which would remove 166 of run K's 241 at sign-off if routing keeps them so. The change was not routed or signed off in this session, so it is not in the flow, and setup at global route is no better. It is the next change to the tree stage.
 
 Clock
 -----

@@ -276,3 +276,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna nets; DRC and LVS pass
      - 487,566
      - 2026-12-21-release-1.0.rst
+   * - gated trees' root nets split, trial on run K's placement
+     - 17f420e with the tree stage changed
+     - global route
+     - -0.185
+     - -0.519
+     - +0.078
+     - 0 in both passes
+     - -
+     - 484,008
+     - 2026-12-21-release-1.0.rst
