@@ -101,8 +101,8 @@ Gate-level simulation
 
 Three runs failed, and both causes are in the bench:
 
-- ``test=streams`` failed on the synthesized and the final netlist from every start (three random ones and all ones), with ``push beside pop: head word out -4 cycles after the time code`` (7 on the RTL). The case was added after run J. It writes rows 5 and 6 of the schedule while slot 4 runs, after the slot unit has already prefetched row 5, and a written row takes effect the next time it is read (the interface's Slot schedule section). The probe therefore met the row 5 that stood before the write. The RTL bench and a netlist run from a zero start see a zero row, which closes the gate as the case intended, and every other start sees an open one. The probe now sends a time code for slot 6 first, so that slot 5 is unexpected and its row is read again.
-- ``test=core_reset`` failed on the final netlist only, with ``scan_out is 100000000 in functional mode``. The bench changed ``test_mode`` at the negative edge at which it samples ``scan_out``, and the final netlist drives ``scan_out[8]`` through an AND with ``test_mode`` from a register port flop without reset (``access_write_data[22]``). The synthesized netlist ties ``scan_out`` low, and in run J chain 8 ended on a flop that the reset clears. ``test_mode`` now changes 3.3 ns after the edge.
+- ``test=streams`` failed on the synthesized and the final netlist from every start (three random ones and all ones), with ``push beside pop: head word out -4 cycles after the time code`` (7 on the RTL). The case was added after run J. It writes rows 5 and 6 of the schedule while slot 4 runs, after the slot unit has already prefetched row 5, and a written row takes effect the next time it is read (the interface's Slot schedule section). The probe therefore met the row 5 that stood before the write. The RTL bench passes, and so does the synthesized netlist from a zero start (``+verilator+rand+reset+0``), where the old row is zero and closes the gate as the case intended. From all ones and from random starts the old row opens it. The probe now sends a time code for slot 6 first, so that slot 5 is unexpected and its row is read again.
+- ``test=core_reset`` failed on the final netlist only, with ``scan_out is 100000000 in functional mode``. The bench changed ``test_mode`` at the negative edge at which it samples ``scan_out``, and the final netlist drives ``scan_out[8]`` through an AND with ``test_mode`` from a register port flop without reset (``access_write_data[22]``). The synthesized netlist ties ``scan_out`` low, and in run J chain 8 ended on ``u_register_port.reg_rdata[25]`` and the run passed. ``test_mode`` now changes 3.3 ns after the edge.
 
 With these fixes (583adf4), ``signoff run --only design,gatesim`` on run K's netlists passes 24 of 24, and the function checks (bench, coverage and mutants, with survivors 5 and 93 as before) pass on the RTL.
 
