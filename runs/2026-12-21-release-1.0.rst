@@ -169,8 +169,17 @@ We ran the tree stage and global route again on run K's placement, with the tree
    * - hold at ff at global route
      - +0.099 ns
      - +0.078 ns
+   * - detailed route (extracted)
+     - 367, 166 on the gated trees, 180 clock buffer pins, 144 diodes
+     - 232, 12 on the gated trees, 26 clock buffer pins, 153 diodes
+   * - setup WNS and TNS after detailed routing
+     - -0.165 and -0.362 ns
+     - -0.200 and -0.670 ns
+   * - hold at ff after detailed routing
+     - +0.080 ns
+     - +0.068 ns
 
-The gated trees' misses are gone at global route, which would remove 166 of run K's 241 at sign-off if routing keeps them so. The change was not routed or signed off in this session, so it is not in the flow, and setup at global route is no better. It is the next change to the tree stage.
+Both routes ended with 0 router markers and 0 antenna violations. After detailed routing the gated trees keep 12 of their 166 misses, and the clock buffer pins over the limit fall from 180 to 26. Setup is 0.035 ns worse on the ingress class, which the change does not touch, so the difference lies in the placement of the new buffers and in routing rather than in the tree itself; this was not traced. The trial went no further than detailed routing (no ECO round, no sign-off), so it is not in the flow. It is the next change to the tree stage.
 
 Clock
 -----

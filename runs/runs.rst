@@ -286,3 +286,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 484,008
      - 2026-12-21-release-1.0.rst
+   * - gated trees' root nets split, trial on run K's placement, detailed route
+     - 17f420e with the tree stage changed
+     - detailed route
+     - -0.200 (extracted, stage report)
+     - -0.670
+     - +0.068
+     - 0 in both passes
+     - 0 router markers, 0 antenna violations
+     - 484,884
+     - 2026-12-21-release-1.0.rst

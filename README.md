@@ -45,7 +45,7 @@ Closed: the specification, interface, review table (R1 to R25) and integration n
 Open, each with its record:
 
 - Setup in func at ss: -0.110 ns on five `u_route_lookup` endpoints of port 0, and -0.103 ns on the SRAM write class in the ECO stage's report. Both cross the macro field in chains of buffers that the timing-driven placement keeps from an early overflow. Placement without them gains 1.65 ns on the ingress class at global route, but the SRAM write class then sets the worst slack (runs/2026-12-21-placement-buffers.rst). The next step is that change together with the write pointers placed beside each row's write pins (doc/design_review.rst, R22).
-- Slew at ss: 241 pins, 166 of them clock buffer inputs on the root nets of the route table's gated trees, which the tree stage loads with the copies of the split leaf buffers and never splits itself, and 45 antenna diodes on two nets (runs/2026-12-21-release-1.0.rst). Splitting those root nets as well leaves none of the gated-tree misses at global route on run K's placement; the change is not yet routed, so it is not in the flow.
+- Slew at ss: 241 pins, 166 of them clock buffer inputs on the root nets of the route table's gated trees, which the tree stage loads with the copies of the split leaf buffers and never splits itself, and 45 antenna diodes on two nets (runs/2026-12-21-release-1.0.rst). Splitting those root nets as well leaves 12 of the 166 gated-tree misses after detailed routing on run K's placement, at 0.035 ns more setup loss. It has had no ECO round or sign-off, so it is not in the flow.
 - The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
