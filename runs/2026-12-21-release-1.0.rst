@@ -179,7 +179,7 @@ We ran the tree stage and global route again on run K's placement, with the tree
      - +0.080 ns
      - +0.068 ns
 
-Both routes ended with 0 router markers and 0 antenna violations. After detailed routing the gated trees keep 12 of their 166 misses, and the clock buffer pins over the limit fall from 180 to 26. Setup is 0.035 ns worse on the ingress class, which the change does not touch, so the difference lies in the placement of the new buffers and in routing rather than in the tree itself; this was not traced. The trial went no further than detailed routing (no ECO round, no sign-off), so it is not in the flow. It is the next change to the tree stage.
+Both routes ended with 0 router markers and 0 antenna violations. After detailed routing the gated trees keep 12 of their 166 misses, and the clock buffer pins over the limit fall from 180 to 26. Setup is 0.035 ns worse, on the ingress class. The cause of that difference was not traced. The trial went no further than detailed routing (no ECO round, no sign-off), so it is not in the flow. It is the next change to the tree stage.
 
 Clock
 -----
