@@ -12,7 +12,7 @@ Release 1.0 is made from release run K (runs/2026-12-21-release-1.0.rst): one un
 
 **The block is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stand in signoff/pending with their causes after three attempts each. Gate-level simulation failed in run K on two bench faults, which are fixed at commit 583adf4, and the clocks and antenna checks failed only on pending rows that had nothing left beneath them, which are removed. Everything else passes, the lock and the die-area goal included.
 
-The commits after 17f420e change no layout stage and no constraint. They add the views' read-back check and timing comparison, the scan order file, the tt clock report, the two bench fixes, and documents. The hand-off views listed below were made at the release commit from run K's final database. Figures in the table come from run K unless the row names another run, and runs/signoff.csv holds its recorded figures.
+The release commit is 0241b97. The commits after 17f420e change no layout stage and no constraint. They add the views' read-back check and timing comparison, the scan order file, the tt clock report, the two bench fixes, and documents. The hand-off views listed below were made at the release commit from run K's final database. Figures in the table come from run K unless the row names another run, and runs/signoff.csv holds its recorded figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -86,7 +86,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 425599a (`.ci/run` in a clean clone with an empty HOME) passed in 22 minutes 46 seconds with `6 passed, 0 failed`. The later commits change documents, records and signoff/pending only.
 
 ## Layout of the repository
 
