@@ -86,7 +86,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 425599a (`.ci/run` in a clean clone with an empty HOME) passed in 22 minutes 46 seconds with `6 passed, 0 failed`. The later commits change documents, records and signoff/pending only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 6f2b68b (`.ci/run` in a clean clone with an empty HOME) passed in 27 minutes 6 seconds with `6 passed, 0 failed`. Later commits change this README only.
 
 ## Layout of the repository
 
