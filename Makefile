@@ -69,6 +69,15 @@ picture-routed: $(FINAL_ODB)
 	  openroad -gui -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
 	magick $(BUILD_DIR)/layout_routed_full.png -resize 800x -colors 64 runs/layout_routed.png
 
+# SRAM PIN SLACK
+# Worst setup slack at ss on each pin group of each SRAM, at a back-end
+# stage (flow/scripts/sram_pins.tcl): 5_1_global_route, 5_2_route or 7_eco.
+.PHONY: sram-pins
+SRAM_PINS_STAGE ?= 5_1_global_route
+sram-pins: $(BACKEND_DIR)/$(SRAM_PINS_STAGE).odb
+	$(call backend_run,SRAM_PINS_STAGE=$(SRAM_PINS_STAGE),sram_pins.tcl,$(SRAM_PINS_STAGE)_sram_pins)
+	cat $(BACKEND_DIR)/reports/$(SRAM_PINS_STAGE)_sram_pins.rpt
+
 # CLOCK WIRES
 # Wire length per layer of each clock net on the final database, and the
 # trunk nets that carry register clock pins (flow/scripts/clock_wires.tcl).
