@@ -296,3 +296,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna violations
      - 484,884
      - 2026-12-21-release-1.0.rst
+   * - column gap of 650 um with the west SRAMs mirrored, trial
+     - 11e3215 with the floorplan changed
+     - global route
+     - -0.397 (grant)
+     - -7.649
+     - +0.088
+     - 0 in both passes
+     - -
+     - 500,868
+     - 2026-12-21-column-gap.rst
