@@ -282,8 +282,14 @@ puts "registers moved from trunk nets to leaf nets: $moved"
 # register keeps its number of buffers. A leaf's two buffers move to the
 # middle of their halves. A trunk's copy stays beside the original, since
 # trunk copies moved to their halves left 30 overflows on met3 in the first
-# global route. A buffer fed straight from a clock gate is left alone,
-# because the gate drives far weaker than a clock buffer.
+# global route. A leaf buffer fed straight from a clock gate is left alone,
+# because the gate drives far weaker than a clock buffer. The root net of a
+# gated tree, whose buffer the gate drives, is split like any trunk, since
+# it takes the copies of every leaf buffer split below it: left whole in
+# release run K, such nets carried up to 19 buffers, and 166 of their input
+# pins were over the 0.5 ns slew limit at ss. The gate then drives one
+# buffer for each half. A second pass splits the root nets that the first
+# pass loaded.
 proc split_clock_net {net} {
   global clock_leaf_span clock_trunk_span clock_trunk_fanout
   set block [ord::get_db_block]
@@ -305,7 +311,11 @@ proc split_clock_net {net} {
       set parent [$iterm getInst]
     }
   }
-  if {$parent eq "" || ![string match *clkbuf* [[$parent getMaster] getName]]} {
+  if {$parent eq ""} {
+    return 0
+  }
+  set gated [string match *dlclkp* [[$parent getMaster] getName]]
+  if {!$gated && ![string match *clkbuf* [[$parent getMaster] getName]]} {
     return 0
   }
   set span $clock_leaf_span
@@ -313,6 +323,9 @@ proc split_clock_net {net} {
     if {[drives_clock_nets [lindex $load 0]]} {
       set span $clock_trunk_span
     }
+  }
+  if {$gated && $span != $clock_trunk_span} {
+    return 0
   }
   if {[llength $loads] < ($span == $clock_leaf_span ? 2 : $clock_trunk_fanout)} {
     return 0
@@ -373,6 +386,7 @@ proc split_clock_nets {} {
   puts "long clock nets split: $split"
 }
 
+split_clock_nets
 split_clock_nets
 estimate_parasitics -placement
 repair_clock_nets
@@ -471,6 +485,7 @@ foreach clock [list $core_clock $register_clock] {
 
 # The moved registers' leaf nets are split and buffered again where their
 # wires grew.
+split_clock_nets
 split_clock_nets
 estimate_parasitics -placement
 repair_clock_nets
