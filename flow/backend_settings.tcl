@@ -61,6 +61,17 @@ set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 
 set repair_slew_margin 20
 set repair_cap_margin 20
 
+# ECO REPAIR
+# The ECO round repairs on global-route parasitics and then routes again in
+# full. In release run L it met +0.003 ns on those parasitics and -0.110 ns
+# after routing and extraction, and with the gated trees' root nets split
+# +0.004 and -0.176 ns, so its setup repair aims 0.2 ns above zero. Wires
+# over 800 um are buffered as well: two nets of run L from long-wire
+# buffers, 860 and 1,389 um across, carried 11 and 12 antenna diodes, each
+# of them over the slew limit at ss.
+set eco_setup_margin 0.2
+set eco_max_wire_length 800
+
 # ROUTING
 # Capacity kept free on each layer for the detailed router, read by the
 # router only and never by the placer. The channels between the SRAM rows
