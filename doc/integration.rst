@@ -1,7 +1,7 @@
 Apatite-TTS integration notes
 =============================
 
-Apatite-TTS is delivered as one hardened block, ``apatite_tts``, routed on met1 to met4 with its supply straps on met5. These notes give what chip integration needs to place, power, clock, time and test it. The function at the ports is specified in the Apatite-TTS interface, and the design in the Apatite-TTS specification. Figures come from release run K (runs/2026-12-21-release-1.0.rst) unless a line names another run, and the block's sign-off state is given under Open items.
+Apatite-TTS is delivered as one hardened block, ``apatite_tts``, routed on met1 to met4 with its supply straps on met5. These notes give what chip integration needs to place, power, clock, time and test it. The function at the ports is specified in the Apatite-TTS interface, and the design in the Apatite-TTS specification. Figures come from release run L (runs/2026-12-21-release-1.0.rst), made on the release commit, unless a line names another run, and the block's sign-off state is given under Open items.
 
 Views
 -----
@@ -281,7 +281,7 @@ Scan is full, with nine chains that hold every flop of the block. The SRAMs are 
      - 92
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The chains hold 5,675 flops with none left off, as traced on the final netlist of release run K.
+The chains hold 5,675 flops with none left off, as traced on the final netlist of release run L.
 
 - In shift mode ``test_mode`` and ``scan_en`` are 1 and the chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 25 MHz. In capture mode ``test_mode`` is 1 and ``scan_en`` is 0 for the capture pulse.
 - ``clk`` and ``reg_clk`` must come from one 40 ns timing generator in phase, because ``scan_en`` reaches the chains of both clocks.
@@ -294,7 +294,7 @@ Timing models
 
 Each model was written by OpenROAD's ``write_timing_model`` from the routed database with that corner's extracted parasitics, in a session with that corner alone. With several corners loaded, the fast model gets the slow corner's clock-to-output, which would hide hold misses at the top. The models were written from the func constraints without the driving cell on ``clk`` and ``reg_clk``, because its delay would otherwise be counted into every arc while the chip adds its own clock driver.
 
-``make views-timing`` compares the ss model with the block's own timing. It times the routed block flat with its ss SPEF, and an empty top that holds only the block's ss model, both under the model SDC's port and clock commands, and gives the worst slack of each port group. On release run K (func, ss, ns, model minus block):
+``make views-timing`` compares the ss model with the block's own timing. It times the routed block flat with its ss SPEF, and an empty top that holds only the block's ss model, both under the model SDC's port and clock commands, and gives the worst slack of each port group. On release run L (func, ss, ns, model minus block):
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +406,10 @@ The SRAM views are typical only. These figures therefore rest on estimates:
 Open items
 ----------
 
-Release 1.0 is not signed off. These misses of release run K are open, each with its record in ``runs/`` and a row in ``signoff/pending``:
+Release 1.0 is not signed off. These misses of release run L are open, each with its record in ``runs/`` and a row in the release's ``signoff/pending``:
 
 - Setup in func at ss misses by 0.110 ns on five ``u_route_lookup`` endpoints of port 0 (``rx0_*`` to the route lookup), 0.357 ns in all. The chip sees no effect at the ports, whose budgets all meet, but the block does not close 75 MHz at ss by 0.8%.
 - 241 pins are over the 0.5 ns slew limit at ss and 14 at tt, all inside the block. None is at a port.
 - The timing models carry no on-chip variation and no arcs for the scan and test ports (Timing models).
 
-Gate-level simulation failed in run K on two faults of the bench, which are fixed in the release commit and pass on run K's netlists. Every other sign-off check passes, hold and the clock slew limit included.
+Every other sign-off check passes in run L, gate-level simulation, hold, port skew and the clock slew limit included. Later changes to the layout flow, after the release, are given in the README and runs/2026-12-21-eco-margin.rst. They do not change these views.

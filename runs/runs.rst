@@ -296,6 +296,26 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna violations
      - 484,884
      - 2026-12-21-release-1.0.rst
+   * - release run L (release 1.0), make signoff from a clean checkout, lock compared
+     - 0241b97
+     - ECO, fill, GDS, views; full sign-off (28 passed; open: slack, electrical)
+     - -0.110 (sign-off, extracted); -0.165 before the ECO round
+     - -0.357
+     - +0.089 (every mode meets)
+     - 0 in both passes
+     - 0 router markers, 0 antenna nets; DRC and LVS pass
+     - 487,566
+     - 2026-12-21-release-1.0.rst
+   * - run M, gated trees' root nets split, make signoff from a clean checkout
+     - cfe9473
+     - ECO, fill, GDS, views; full sign-off (open: slack, electrical; failed: clocks, port skew 0.607 ns)
+     - -0.176 (sign-off, extracted); -0.200 before the ECO round
+     - -0.377
+     - +0.081
+     - 0 in both passes
+     - 0 router markers, 0 antenna nets
+     - 487,712
+     - 2026-12-21-eco-margin.rst
    * - column gap of 650 um with the west SRAMs mirrored, trial
      - 11e3215 with the floorplan changed
      - global route
@@ -306,3 +326,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 500,868
      - 2026-12-21-column-gap.rst
+   * - ECO round with 0.2 ns setup margin and 800 um wire limit, on run M's database, with sign-off
+     - e22c3ce (ECO stage only)
+     - ECO, fill, GDS; full sign-off (slack passes; open: electrical; failed: clocks, port skew 0.535 ns)
+     - +0.004 (sign-off, extracted)
+     - 0
+     - +0.078
+     - -
+     - 0 router markers, 0 antenna nets
+     - 488,345
+     - 2026-12-21-eco-margin.rst
