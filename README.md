@@ -43,7 +43,7 @@ Main carries two changes to the layout flow after the release, each from a cause
 - The clock tree stage splits the root net of each of the route table's gated trees (cfe9473). Run M, one `make signoff` in a fresh clone of cfe9473 with an empty HOME, took the slew misses at ss from 241 to 74. Its setup after the ECO round was -0.176 ns, and port 0's input registers came out up to 0.607 ns late against the 0.5 ns tolerance.
 - The ECO round repairs setup 0.2 ns above zero on its global-route parasitics and buffers wires over 800 um (e22c3ce). Run on run M's routed database and signed off there, it meets setup in func at ss by +0.004 ns, with hold at +0.078 ns and 36 pins over the slew limit at ss. The port skew miss remains at 0.535 ns on 5 of 340 port registers.
 
-That sign-off gave slack, antenna, gate-level simulation, DRC and LVS a pass, electrical open and clocks failed (runs/2026-12-21-eco-margin.rst). It ran on a database that main should rebuild exactly, but no `make signoff` from a clean checkout of main has been run since these changes. Main is not signed off.
+That sign-off gave `SIGNOFF FAIL apatite_tts (not signed off): 28 passed; failed: clocks, record; open: electrical`. Slack, hold, gate-level simulation, antenna, DRC and LVS pass. The record check fails only because the run compares against run L's recorded figures (22,902 endpoints under exceptions against 22,898). See runs/2026-12-21-eco-margin.rst. It ran on a database that main should rebuild exactly, but no `make signoff` from a clean checkout of main has been run since these changes. Main is not signed off.
 
 ## What is closed and what is open
 
@@ -95,7 +95,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 6f2b68b (`.ci/run` in a clean clone with an empty HOME) passed in 27 minutes 6 seconds with `6 passed, 0 failed`. Later commits change this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 47bfcd8 (`.ci/run` in a clean clone with an empty HOME) passed in 28 minutes 29 seconds with `6 passed, 0 failed`. Later commits change run records and this README only.
 
 ## Layout of the repository
 
