@@ -118,6 +118,40 @@ Sign-off of the trial
 
 Slack passes in every mode and at every corner: func setup +0.0038 ns at ss and hold +0.0776 ns at ff, with shift and capture setup met by 4.415 ns and their hold by 0.078 ns. Gate-level simulation (24 of 24), antenna, DRC, LVS, IR drop and the goals pass as well. Power is 119.58 mW (estimate). The record check compares against runs/signoff.csv, which holds run L's figures, because this run was made without ``--record``. The trial's database has four more endpoints under timing exceptions than run L's, so that check will pass only once a ``make signoff SIGNOFF_FLAGS=--record`` of main renews the file. Port skew has the cause given under run M. The ECO round routes the clock nets again with every other net, which moved the miss from 0.607 to 0.535 ns, but it makes no repair to the tree.
 
+Trial: long clock wires buffered at the tree stage
+--------------------------------------------------
+
+``repair_clock_nets`` buffers only clock wires longer than a length it derives from the SDC's 0.5 ns, 3,430 um here, so the 1,664 um trunk below which port 0's input registers hang is never buffered. We ran the tree stage and global route of the current flow on run M's placement with ``repair_clock_nets -max_wire_length 1000`` at both of the tree stage's calls, at 8 threads:
+
+::
+
+   [WARNING RSZ-0065] max wire length less than 3430u increases wire delays.
+   [INFO RSZ-0047] Found 5 long wires.
+   [INFO RSZ-0048] Inserted 6 buffers in 5 nets.
+
+With the same setting on the global-route stage's own ``repair_clock_nets``, OpenROAD stopped there with signal 8 inside ``rsz::RepairDesign::repairClkNets``, so that call was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - run M
+     - trial
+   * - setup WNS, TNS
+     - -0.185, -0.519
+     - -0.192, -0.669
+   * - hold at ff
+     - +0.078
+     - +0.098
+   * - slew misses in the stage report
+     - 183, 14 of them clock buffer pins
+     - 84, no clock buffer pin
+   * - cells, area (um2)
+     - 49,639, 484,008
+     - 49,579, 484,151
+
+Global route ended with 0 overflow. The tree stage's own report went from 12 clock buffer pins over the limit to none. The trial was not routed in detail, so its port skew after routing is not known. It is not in the flow.
+
 Not run or not checked
 ----------------------
 

@@ -336,3 +336,13 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna nets
      - 488,345
      - 2026-12-21-eco-margin.rst
+   * - clock wires over 1,000 um buffered at the tree stage, trial on run M's placement
+     - bfe8fee with the tree stage changed
+     - global route
+     - -0.192
+     - -0.669
+     - +0.098
+     - 0 in both passes
+     - -
+     - 484,151
+     - 2026-12-21-eco-margin.rst

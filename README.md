@@ -53,7 +53,7 @@ Open, each with its record:
 
 - Setup in func at ss: -0.110 ns in release 1.0, on five `u_route_lookup` endpoints of port 0, with the SRAM write class at -0.103 ns in the ECO stage's report. Both cross the macro field twice, through chains of buffers that the timing-driven placement keeps (runs/2026-12-21-placement-buffers.rst). A 650 um gap between the SRAM columns with every write pin facing it cures the write class at global route but stretches the grant, ingress and read address paths (runs/2026-12-21-column-gap.rst). On main, the ECO margin meets setup on run M's database.
 - Slew at ss: 241 pins in release 1.0, 166 of them on the gated trees' root nets and 45 antenna diodes on 13 nets. On main, 36 pins on run M's database after the ECO trial: 13 main-tree clock buffer pins, 12 on the gated trees, 4 diodes, 4 logic pins and 3 SRAM address pins.
-- Port skew on main: the root split left port 0's input registers below `clknet_5_4_0_clk_regs`, a level-5 trunk of six leaf buffers over 1,664 um that the tree stage never splits (it splits trunks of 12 loads or more), up to 0.607 ns late after routing. Release 1.0 meets it with 0.427 ns.
+- Port skew on main: in run M and the ECO trial, port 0's input registers came out up to 0.607 ns late after routing. They hang below `clknet_5_4_0_clk_regs`, a level-5 trunk of six leaf buffers over 1,664 um that the tree stage never splits (it splits trunks of 12 loads or more). The tree stage estimates them within 0.38 ns in both flows, and release 1.0 meets the tolerance with 0.427 ns, so the difference arises in routing. It was not traced further. Buffering clock wires over 1,000 um at the tree stage clears every clock buffer pin from the slew misses at global route, but it has not been routed (runs/2026-12-21-eco-margin.rst).
 - The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
