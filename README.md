@@ -95,7 +95,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 47bfcd8 (`.ci/run` in a clean clone with an empty HOME) passed in 28 minutes 29 seconds with `6 passed, 0 failed`. Later commits change run records and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 47bfcd8 (`.ci/run` in a clean clone with an empty HOME) passed in 28 minutes 29 seconds with `6 passed, 0 failed`. Later commits change run records, this README and the text of one pending row only.
 
 ## Layout of the repository
 
