@@ -39,6 +39,9 @@ set hold_margin 0.1
 set port_register_skew 0.15     ;# from the registers' mean insertion delay, ns
 set port_register_leaf_load 3   ;# port registers moved onto one leaf net
 set port_register_move_distance 100.0 ;# um to the nearest register of the leaf taken
+# The ECO round moves port registers again on the routed tree's extracted
+# arrivals, those more than this off the mean (sign-off allows 0.5 ns).
+set eco_port_register_skew 0.35
 # The tree is built for wires with met2's resistance. The platform's estimate
 # is met3's, and the routed tree of the third back-end run ran its long
 # trunks on met2: a 1.4 mm net with 13 leaf buffers had 5 kohm and gave
@@ -52,6 +55,7 @@ set clock_estimate_layer met2
 set clock_leaf_span 150.0       ;# net with register clock pins; 200 left 36 reg_clk pins over 150 ps at tt
 set clock_trunk_span 300.0      ;# net of clock buffers
 set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 left 23 global-route overflows
+set clock_trunk_reach 800.0      ;# um from a trunk buffer to the centre of its loads, beyond which it moves
 
 # REPAIR MARGINS
 # Repairs on global-route estimates keep this share of the slew and
@@ -267,4 +271,115 @@ proc report_stage {stage} {
   report_checks -path_delay min -scenes $fast_corner -group_path_count 5 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $backend_dir/reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $backend_dir/reports/${stage}_electrical.rpt
+}
+
+# CLOCK LEAVES
+# The ungated leaf nets below a clock net: clock nets that drive no clock
+# buffer, down to the first clock gate, where they stop. The tree's dummy
+# loads are clock buffers without an output net.
+proc ungated_leaf_nets {net} {
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend below $output
+      }
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      return [concat {*}[lmap child $below {ungated_leaf_nets $child}]]
+    }
+  }
+  if {![llength $below]} {
+    return [list $net]
+  }
+  return [concat {*}[lmap child $below {ungated_leaf_nets $child}]]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# PORT REGISTER MOVES
+# Used by the tree stage and the ECO round. A port register of the clock
+# whose clock arrival lies more than the tolerance off the mean of all its
+# registers moves to the nearest ungated leaf net whose registers arrive
+# within port_register_skew ahead of the mean, since the move adds load
+# there. Only a leaf with a register within port_register_move_distance of
+# the register is taken, and a leaf takes at most port_register_leaf_load
+# moved registers. Arrivals are those of the parasitics loaded. Returns the
+# number of registers moved.
+proc move_port_registers {clock tolerance} {
+  global port_register_skew port_register_leaf_load port_register_move_distance
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set leaf_nets [ungated_leaf_nets [[$block findBTerm $clock] getNet]]
+  set sum 0.0
+  set count 0
+  set leaf_registers {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net in $leaf_nets} {
+      set name [$net getName]
+      set leaf_sum($name) [expr {[info exists leaf_sum($name)] ? $leaf_sum($name) + $arrival : $arrival}]
+      incr leaf_count($name)
+      lappend leaf_registers [list $name [pin_location $iterm]]
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set targets {}
+  foreach name [array names leaf_sum] {
+    set offset [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
+    if {$offset <= 0.0 && $offset > -$port_register_skew} {
+      lappend targets $name
+    }
+  }
+
+  set moved 0
+  foreach entry [port_register_clock_pins] {
+    lassign $entry side pin_clock pin
+    if {$pin_clock ne $clock || abs([get_property $pin arrival_max_rise] - $mean) <= $tolerance} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ni $leaf_nets} {
+      continue
+    }
+    lassign [pin_location $iterm] pin_x pin_y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach register $leaf_registers {
+      lassign $register name location
+      if {$name ni $targets || ([info exists taken($name)] && $taken($name) >= $port_register_leaf_load)} {
+        continue
+      }
+      lassign $location x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $nearest_distance && $distance <= $port_register_move_distance * $dbu} {
+        set nearest $name
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne ""} {
+      puts [format "port move %s to %s, %.0f um" [[$iterm getInst] getName] $nearest [expr {$nearest_distance / double($dbu)}]]
+      $iterm disconnect
+      $iterm connect [$block findNet $nearest]
+      incr taken($nearest)
+      incr moved
+    }
+  }
+  puts [format "%s: register mean %.3f ns, %d leaf nets near it, %d port registers moved" \
+    $clock $mean [llength $targets] $moved]
+  return $moved
 }

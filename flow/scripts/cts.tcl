@@ -116,34 +116,7 @@ puts "clock port relays: $relays"
 # Each SRAM clock pin joins the ungated leaf net that clocks the register
 # nearest to it, so the pin gets the insertion delay of that register.
 # Nets below a clock gate are never taken, since they stop with the gate.
-# The tree's dummy loads are clock buffers without an output net.
-proc ungated_leaf_nets {net} {
-  set below {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend below $output
-      }
-    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      return [concat {*}[lmap child $below {ungated_leaf_nets $child}]]
-    }
-  }
-  if {![llength $below]} {
-    return [list $net]
-  }
-  return [concat {*}[lmap child $below {ungated_leaf_nets $child}]]
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [$box xCenter] [$box yCenter]]
-}
-
+# ungated_leaf_nets and pin_location stand in backend_settings.tcl.
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
   if {![info exists leaves($root)]} {
@@ -270,6 +243,88 @@ foreach entry [trunk_registers] {
   incr moved
 }
 puts "registers moved from trunk nets to leaf nets: $moved"
+
+# FAR TRUNK BUFFERS
+# The tree builder leaves some trunk buffers near their driver and far from
+# their loads. In run M the level-5 buffers clkbuf_5_4_0_clk_regs and
+# clkbuf_5_5_0_clk_regs stood at the west end of the channel between the
+# SRAM rows of ports 1 and 2, 1,190 and 1,490 um from the centre of their
+# leaf buffers. Each drove one 1,600 um wire: after routing, 13 clock
+# buffer pins below them were over the 0.5 ns slew limit at ss, and the
+# input registers of port 0 below clknet_5_4_0_clk_regs came out 0.607 ns
+# after the mean of all registers. A clock buffer that drives only clock
+# buffers and stands more than clock_trunk_reach from the centre of its
+# loads moves halfway between its driver and that centre, which halves the
+# longest wire and adds no buffer delay. The tree's dummy loads (clkload*,
+# inverters) count for no load and move with their buffer. The legaliser
+# then puts each cell on the nearest free site.
+set far_trunks 0
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  set trunk 1
+  set dummies {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    if {![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {!$trunk || $loads == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $loads}]
+  set centre_y [expr {$sum_y / $loads}]
+  lassign [pin_location [$inst findITerm X]] x y
+  set reach [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+  if {$reach <= $clock_trunk_reach} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set new_x [expr {round(($driver_x + $centre_x) / 2.0)}]
+  set new_y [expr {round(($driver_y + $centre_y) / 2.0)}]
+  puts [format "far trunk buffer %s: %.0f um from its %d loads, moved to %.0f %.0f" \
+    [$inst getName] $reach $loads [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus PLACED
+  foreach dummy $dummies {
+    lassign [$dummy getLocation] dummy_x dummy_y
+    $dummy setLocation [expr {$dummy_x + $new_x - $old_x}] [expr {$dummy_y + $new_y - $old_y}]
+    $dummy setPlacementStatus PLACED
+  }
+  incr far_trunks
+}
+puts "far trunk buffers moved: $far_trunks"
 
 # LONG CLOCK NETS
 # repair_design leaves clock nets alone, and repair_clock_nets only splits
@@ -414,73 +469,7 @@ repair_design
 # g_port[0].u_buffer_manager.input_valid on a leaf whose buffer was 590 um
 # away (0.29 ns at tt), so it is measured to the clock pins.
 foreach clock [list $core_clock $register_clock] {
-  set leaf_nets [ungated_leaf_nets [[$block findBTerm $clock] getNet]]
-  set sum 0.0
-  set count 0
-  array unset leaf_sum
-  array unset leaf_count
-  set leaf_registers {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    incr count
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net in $leaf_nets} {
-      set name [$net getName]
-      set leaf_sum($name) [expr {[info exists leaf_sum($name)] ? $leaf_sum($name) + $arrival : $arrival}]
-      incr leaf_count($name)
-      lappend leaf_registers [list $name [pin_location $iterm]]
-    }
-  }
-  set mean [expr {$sum / $count}]
-  set targets {}
-  foreach name [array names leaf_sum] {
-    set offset [expr {$leaf_sum($name) / $leaf_count($name) - $mean}]
-    if {$offset <= 0.0 && $offset > -$port_register_skew} {
-      lappend targets $name
-    }
-  }
-
-  set moved 0
-  array unset taken
-  foreach entry [port_register_clock_pins] {
-    lassign $entry side pin_clock pin
-    if {$pin_clock ne $clock || abs([get_property $pin arrival_max_rise] - $mean) <= $port_register_skew} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm getNet] ni $leaf_nets} {
-      continue
-    }
-    lassign [pin_location $iterm] pin_x pin_y
-    set nearest ""
-    set nearest_distance 1e12
-    foreach register $leaf_registers {
-      lassign $register name location
-      if {$name ni $targets || ([info exists taken($name)] && $taken($name) >= $port_register_leaf_load)} {
-        continue
-      }
-      lassign $location x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance && $distance <= $port_register_move_distance * $dbu} {
-        set nearest $name
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest ne ""} {
-      puts [format "port move %s to %s, %.0f um" [[$iterm getInst] getName] $nearest [expr {$nearest_distance / double($dbu)}]]
-      $iterm disconnect
-      $iterm connect [$block findNet $nearest]
-      incr taken($nearest)
-      incr moved
-    }
-  }
-  puts [format "%s: register mean %.3f ns, %d leaf nets near it, %d port registers moved" \
-    $clock $mean [llength $targets] $moved]
+  move_port_registers $clock $port_register_skew
 }
 
 # The moved registers' leaf nets are split and buffered again where their

@@ -42,10 +42,24 @@ set electrical [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
 puts [format "before: setup %.3f ns at %s, hold %.3f ns at %s, %d slew, capacitance or fanout misses" \
   $setup $slow_corner $hold $fast_corner $electrical]
 
+# PORT REGISTERS
+# The tree stage moves port registers by arrivals estimated from placement.
+# In run M the input registers of port 0 were estimated there 0.38 ns off
+# the mean of all registers, and came out 0.607 ns after it at sign-off
+# (0.5 ns allowed), 0.43 ns on this round's own extraction, below a level-5
+# trunk of 1,664 um whose routed slew reached 0.86 ns at ss. The same moves
+# run here on the extracted arrivals, for port registers more than
+# eco_port_register_skew off. The round routes every net again below, the
+# moved clock pins with them.
+set port_moves 0
+foreach clock [list $core_clock $register_clock] {
+  incr port_moves [move_port_registers $clock $eco_port_register_skew]
+}
+
 # NOTHING TO REPAIR
 # The round then leaves the database as it is, fill included. So does a
 # diagnostic run, whose misses come from routing and not from a few paths.
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && $port_moves == 0} {
   puts "eco: nothing to repair"
   write_db $backend_dir/7_eco_route.odb
   exit
