@@ -346,3 +346,33 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - 484,151
      - 2026-12-21-eco-margin.rst
+   * - far trunk buffers moved halfway to their loads, trial on run M's placement
+     - 03fa61b (tree stage)
+     - global route
+     - -0.172
+     - -0.348
+     - +0.085
+     - 0 in both passes
+     - -
+     - 484,146
+     - 2026-12-21-far-trunks.rst
+   * - far trunk buffers moved to the SRAM side nearest their loads, trial on run M's placement
+     - 03fa61b with the tree stage changed
+     - global route
+     - -0.289
+     - -0.645
+     - +0.070
+     - 0 in both passes
+     - -
+     - 483,813
+     - 2026-12-21-far-trunks.rst
+   * - run N, make signoff of 03fa61b (failed: placement, one cell 16.1 um from a tap; slack; open: electrical, 37 pins; port skew 0.377 ns passes)
+     - 03fa61b
+     - sign-off
+     - -0.092 (sign-off, extracted)
+     - -0.092
+     - +0.082
+     - 0 in both passes
+     - 0 router markers, 0 antenna nets, DRC and LVS pass
+     - 488,516
+     - 2026-12-21-far-trunks.rst

@@ -10,7 +10,7 @@ The picture is the routed and filled final database of release run L.
 
 Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-1.0.rst): one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with an empty HOME, placed so that the lock is compared (3 hours 38 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record`.
 
-**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's, and runs/signoff.csv holds its recorded figures. The hand-off views of the release are those that run L wrote.
+**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's. runs/signoff.csv now holds the recorded figures of run N, the latest run of main (below). The hand-off views of the release are those that run L wrote.
 
 | target | limit | release 1.0 (run L) | from |
 |---|---|---|---|
@@ -38,22 +38,37 @@ Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-
 
 ## Since release 1.0
 
-Main carries two changes to the layout flow after the release, each from a cause found in run L:
+Main carries three changes to the layout flow after the release, each from a cause found in a run:
 
-- The clock tree stage splits the root net of each of the route table's gated trees (cfe9473). Run M, one `make signoff` in a fresh clone of cfe9473 with an empty HOME, took the slew misses at ss from 241 to 74. Its setup after the ECO round was -0.176 ns, and port 0's input registers came out up to 0.607 ns late against the 0.5 ns tolerance.
-- The ECO round repairs setup 0.2 ns above zero on its global-route parasitics and buffers wires over 800 um (e22c3ce). Run on run M's routed database and signed off there, it meets setup in func at ss by +0.004 ns, with hold at +0.078 ns and 36 pins over the slew limit at ss. The port skew miss remains at 0.535 ns on 5 of 340 port registers.
+- The clock tree stage splits the root net of each of the route table's gated trees (cfe9473). Run M, one `make signoff` in a fresh clone of cfe9473, took the slew misses at ss from 241 to 74. Its setup after the ECO round was -0.176 ns, and port 0's input registers came out 0.607 ns late against the 0.5 ns tolerance (runs/2026-12-21-eco-margin.rst).
+- The ECO round repairs setup 0.2 ns above zero on its global-route parasitics and buffers wires over 800 um (e22c3ce). On run M's routed database it met setup in func at ss by +0.004 ns, with 36 pins over the slew limit at ss.
+- The clock tree stage moves a trunk buffer that stands more than 800 um from the centre of its loads halfway between its driver and that centre, and the ECO round moves port registers on its extracted arrivals (03fa61b). Run M had two level-5 buffers beside their driver, each driving one 1,600 um wire to its leaves, above port 0's late input registers (runs/2026-12-21-far-trunks.rst).
 
-That sign-off gave `SIGNOFF FAIL apatite_tts (not signed off): 28 passed; failed: clocks, record; open: electrical`. Slack, hold, gate-level simulation, antenna, DRC and LVS pass. The record check fails only because the run compares against run L's recorded figures (22,902 endpoints under exceptions against 22,898). See runs/2026-12-21-eco-margin.rst. It ran on a database that main should rebuild exactly, but no `make signoff` from a clean checkout of main has been run since these changes. Main is not signed off.
+Run N is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of 03fa61b with an empty HOME, placed so that the lock is compared (3 hours 49 minutes). Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: placement, slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, record`. **Main is not signed off.** The figures of run N that differ from release 1.0:
+
+| target | limit | main, run N (03fa61b) |
+|---|---|---|
+| core clock | 75 MHz at ss | func setup -0.092 ns at ss, 1 of 12,069 endpoints (`u_route_lookup.route_port[1]`), extracted |
+| hold | also at ff | +0.082 ns at ff; met in every mode at every corner |
+| clock at port registers | within 0.5 ns of the register mean | met at every corner; 0.377 ns at ss (port 0's input registers) |
+| clock slew | 150 ps at tt | 113.6 ps worst, every clock pin within the limit |
+| slew | 0.5 ns at every corner | 37 pins over at ss, none at tt or ff |
+| taps | every cell within 15 um of a tap | one ECO buffer 16.1 um from a tap (placement check fails) |
+| power | estimate | 119.56 mW (estimate) |
+| cells | ceiling 70,000 | 50,726 after the ECO round, 488,516 um2 |
+
+The clocks check passes every item and fails only on the port skew row that signoff/pending still carried at 03fa61b; that row is now removed. DRC, LVS, antenna, IR drop (0.37%, estimate), gate-level simulation (24 of 24), the goals and the project's own checks pass. The layout of run N is runs/layout_routed_run_N.png.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back check, and `make signoff` in one run from a clean checkout with the lock compared. In run L the own floorplan, views, scan-shift, four-state and reset-domain checks pass on the final database, and 28 sign-off checks pass, among them gate-level simulation, antenna, clocks, IR drop, LVS, DRC and the goals. Hold, port skew and clock slew meet at every corner.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back check, and `make signoff` in one run from a clean checkout with the lock compared. In run L the own floorplan, views, scan-shift, four-state and reset-domain checks pass on the final database, and 28 sign-off checks pass, among them gate-level simulation, antenna, clocks, IR drop, LVS, DRC and the goals. Hold, port skew and clock slew meet at every corner, in run L and in run N of main.
 
 Open, each with its record:
 
-- Setup in func at ss: -0.110 ns in release 1.0, on five `u_route_lookup` endpoints of port 0, with the SRAM write class at -0.103 ns in the ECO stage's report. Both cross the macro field twice, through chains of buffers that the timing-driven placement keeps (runs/2026-12-21-placement-buffers.rst). A 650 um gap between the SRAM columns with every write pin facing it cures the write class at global route but stretches the grant, ingress and read address paths (runs/2026-12-21-column-gap.rst). On main, the ECO margin meets setup on run M's database.
-- Slew at ss: 241 pins in release 1.0, 166 of them on the gated trees' root nets and 45 antenna diodes on 13 nets. On main, 36 pins on run M's database after the ECO trial: 13 main-tree clock buffer pins, 12 on the gated trees, 4 diodes, 4 logic pins and 3 SRAM address pins.
-- Port skew on main: in run M and the ECO trial, port 0's input registers came out up to 0.607 ns late after routing. They hang below `clknet_5_4_0_clk_regs`, a level-5 trunk of six leaf buffers over 1,664 um that the tree stage never splits (it splits trunks of 12 loads or more). The tree stage estimates them within 0.38 ns in both flows, and release 1.0 meets the tolerance with 0.427 ns, so the difference arises in routing. It was not traced further. Buffering clock wires over 1,000 um at the tree stage clears every clock buffer pin from the slew misses at global route, but it has not been routed (runs/2026-12-21-eco-margin.rst).
+- Setup in func at ss: -0.110 ns in release 1.0 on five `u_route_lookup` endpoints of port 0, and -0.092 ns on one of them in run N. These ingress paths cross the macro field, through chains of buffers that the timing-driven placement keeps (runs/2026-12-21-placement-buffers.rst). A 650 um gap between the SRAM columns with every write pin facing it cures the write class at global route but stretches the grant, ingress and read address paths (runs/2026-12-21-column-gap.rst). The ECO round's setup repair stops short of its 0.2 ns aim, and the loss from its global-route parasitics to extraction was 0, 0.145 and 0.18 ns in three routings (runs/2026-12-21-far-trunks.rst). Listed in signoff/pending.
+- Slew at ss: 241 pins in release 1.0, 37 in run N: 12 below the root of the gated tree of `u_route_lookup.table_group[3]`, 6 leaf clock buffer inputs below `clknet_5_4_0_clk_regs`, whose buffer stands north of port 1's SRAMs while its leaves lie south of them, 13 logic pins, 4 antenna diodes and 2 SRAM data inputs. None at tt or ff. Listed in signoff/pending.
+- Taps on main: in run N one buffer that the ECO round inserted stands 16.1 um from a tap, against 15 um, on the first site of a row segment in the channel between port 3's SRAMs, where the floorplan's taps leave the first 16 um of the segment too far. The fix belongs in the floorplan and has not been tried. It is not listed in signoff/pending: the placement check that CI runs on the placed database passes, and sign-off fails a pending row under which nothing fails, as run N showed for the port skew row. Main's `make signoff` therefore fails on it.
+- Port skew on main passed in run N with 0.377 ns at ss, against 0.607 ns in run M. It comes from one routing, and a second run to show the margin holds was not made.
 - The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
@@ -95,7 +110,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 47bfcd8 (`.ci/run` in a clean clone with an empty HOME) passed in 28 minutes 29 seconds with `6 passed, 0 failed`. Later commits change run records, this README and the text of one pending row only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 03fa61b (`.ci/run` in a clean clone with an empty HOME) passed in 32 minutes 49 seconds with `6 passed, 0 failed`. Later commits change run records, this README, runs/signoff.csv and signoff/pending only.
 
 ## Layout of the repository
 
