@@ -137,6 +137,21 @@ The main-tree clock pins went from 13 in the ECO trial on run M's database to 6,
 
 Placement. One cell is 16.1 um from a tap, against 15 um: ``wire33104``, a buf_8 that the ECO round inserted for a wire over 800 um. It stands on the first site of a row segment in the 61 um channel between port 3's two SRAMs, and the nearest tap of its row is at 1,064.44 um. The floorplan's taps (``tapcell -distance 14``) leave the first 16 um of some row segments in the column channel farther than 15 um from a tap. No earlier run placed a cell there. The fix belongs in the floorplan: a tap at the start of every row segment whose first tap lies too far in, or a placement blockage over those sites. It has not been tried. This miss is not listed in signoff/pending: the placement check that CI runs on the placed database passes, and sign-off fails a pending row under which nothing fails, as this run showed for the port skew row.
 
+Main's pending list on run N's database
+---------------------------------------
+
+With the pending list of ddc8a1a (the port skew row removed, the slack row back, the electrical row from run N), ``signoff run signoff/apatite_tts.toml --only slack,clocks,electrical,placement -D build=<run N's build folder> --out <folder of its own>`` from the project's checkout gave:
+
+::
+
+   FAIL  placement    3 of 4 items passed, 227 s
+   OPEN  electrical   25 of 28 items passed, 470 s
+   OPEN  slack        65 of 66 items passed, 470 s
+   PASS  clocks       24 of 24 items passed, 688 s
+   SIGNOFF FAIL apatite_tts (not signed off): 1 passed; failed: placement; open: slack, electrical; not run: ...
+
+The flow files of ddc8a1a are those of 03fa61b, so a ``make signoff`` of main rebuilds run N's database; that was not run again.
+
 Not done
 --------
 

@@ -57,7 +57,7 @@ Run N is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in 
 | power | estimate | 119.56 mW (estimate) |
 | cells | ceiling 70,000 | 50,726 after the ECO round, 488,516 um2 |
 
-The clocks check passes every item and fails only on the port skew row that signoff/pending still carried at 03fa61b; that row is now removed. DRC, LVS, antenna, IR drop (0.37%, estimate), gate-level simulation (24 of 24), the goals and the project's own checks pass. The layout of run N is runs/layout_routed_run_N.png.
+The clocks check passes every item and fails only on the port skew row that signoff/pending still carried at 03fa61b; that row is now removed. DRC, LVS, antenna, IR drop (0.37%, estimate), gate-level simulation (24 of 24), the goals and the project's own checks pass. The layout of run N is runs/layout_routed_run_N.png. With the current signoff/pending, sign-off of run N's database reads `failed: placement; open: slack, electrical` with clocks passing (`--only slack,clocks,electrical,placement`, runs/2026-12-21-far-trunks.rst).
 
 ## What is closed and what is open
 
