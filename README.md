@@ -110,7 +110,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 03fa61b (`.ci/run` in a clean clone with an empty HOME) passed in 32 minutes 49 seconds with `6 passed, 0 failed`. Later commits change run records, this README, runs/signoff.csv and signoff/pending only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit ddc8a1a (`.ci/run` in a clean clone with an empty HOME) passed in 25 minutes 34 seconds with `6 passed, 0 failed`, as did that of 03fa61b (32 minutes 49 seconds). Later commits change the run record and this README only.
 
 ## Layout of the repository
 
