@@ -56,6 +56,10 @@ set clock_leaf_span 150.0       ;# net with register clock pins; 200 left 36 reg
 set clock_trunk_span 300.0      ;# net of clock buffers
 set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 left 23 global-route overflows
 set clock_trunk_reach 800.0      ;# um from a trunk buffer to the centre of its loads, beyond which it moves
+# Root net of a gated tree, which the clock gate's buffer drives: split from
+# this many loads. Run N's root net of table_group[3] kept 11 clock buffers
+# over 842 um, under the trunk threshold, and each input read 0.55 ns at ss.
+set clock_gated_root_fanout 8
 
 # REPAIR MARGINS
 # Repairs on global-route estimates keep this share of the slew and
@@ -74,6 +78,12 @@ set repair_cap_margin 20
 # buffers, 860 and 1,389 um across, carried 11 and 12 antenna diodes, each
 # of them over the slew limit at ss.
 set eco_setup_margin 0.2
+# Sizing on the extracted parasitics ahead of those repairs aims higher, for
+# the same gap: run N's routed database went from -0.169 to +0.107 ns at
+# 0.2 and to +0.283 ns at 0.3. A slew margin of 40% for the repairs was
+# tried there as well and rejected: 7,435 slew repairs and setup at
+# -1.308 ns on global-route parasitics before timing repair.
+set eco_sizing_margin 0.3
 set eco_max_wire_length 800
 
 # ROUTING

@@ -344,9 +344,10 @@ puts "far trunk buffers moved: $far_trunks"
 # release run K, such nets carried up to 19 buffers, and 166 of their input
 # pins were over the 0.5 ns slew limit at ss. The gate then drives one
 # buffer for each half. A second pass splits the root nets that the first
-# pass loaded.
+# pass loaded. A gated root net is split from fewer loads than another trunk
+# (clock_gated_root_fanout), since it carries the copies of its leaf buffers.
 proc split_clock_net {net} {
-  global clock_leaf_span clock_trunk_span clock_trunk_fanout
+  global clock_leaf_span clock_trunk_span clock_trunk_fanout clock_gated_root_fanout
   set block [ord::get_db_block]
   set driver ""
   set loads {}
@@ -382,7 +383,8 @@ proc split_clock_net {net} {
   if {$gated && $span != $clock_trunk_span} {
     return 0
   }
-  if {[llength $loads] < ($span == $clock_leaf_span ? 2 : $clock_trunk_fanout)} {
+  set fewest [expr {$span == $clock_leaf_span ? 2 : ($gated ? $clock_gated_root_fanout : $clock_trunk_fanout)}]
+  if {[llength $loads] < $fewest} {
     return 0
   }
   set xs [lmap load $loads {lindex $load 1}]

@@ -99,6 +99,26 @@ foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
+
+# SIZING ON THE EXTRACTION
+# The repairs below see global-route parasitics, which in run N read the
+# worst ingress path (u_route_lookup.route_port[1]) at least 0.2 ns above
+# zero, where routing and extraction gave -0.092 ns. Gates are first sized
+# up, and their pins swapped, on the routed extraction itself: no net is
+# added or removed, so the extracted parasitics stay valid for every net.
+# On run N's routed database this took setup from -0.169 to +0.283 ns in
+# 16 s with 59 cells resized. The extraction is read again after the global
+# route, since sizing before any global route stopped in the router's
+# callback (signal 11 in GlobalRouter::addDirtyNet). The design is routed
+# globally again for the resized cells.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$backend_dir/spef/7_eco_before"}]
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+repair_timing -setup -setup_margin $eco_sizing_margin -sequence sizeup,swap
+puts [format "extracted parasitics, sized: setup %.3f ns at %s, hold %.3f ns at %s" \
+  [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts [format "global-route parasitics: setup %.3f ns at %s, hold %.3f ns at %s" \
   [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
@@ -107,19 +127,24 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE
-# Unchanged cells are locked, so only new and resized cells move.
+# Unchanged cells are locked, so only new and resized cells move. Each gets
+# its own status back afterwards: set to PLACED, the tap cells of run N
+# (LOCKED since the floorplan) became movable, and a later legalisation in
+# the round shifted one by 2.3 um, which left an ECO buffer at the start of
+# a row segment 16.1 um from the nearest tap (15 um allowed).
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend unchanged [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
   }
 }
 detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
+foreach entry $unchanged {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 
 # ROUTE
