@@ -376,3 +376,43 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 router markers, 0 antenna nets, DRC and LVS pass
      - 488,516
      - 2026-12-21-far-trunks.rst
+   * - gated-tree roots split from 8 loads, trial on run N's placement
+     - ccc027a (tree stage)
+     - global route
+     - -0.306
+     - -0.381
+     - +0.098
+     - 0 in both passes
+     - -
+     - 484,502
+     - 2026-12-21-eco-sizing.rst
+   * - and trunks over 1,000 um split from 4 loads, trial on run N's placement (input registers 0.498 ns off the mean at the tree stage, not taken)
+     - ccc027a with the tree stage changed
+     - clock tree
+     - +0.062
+     - 0
+     - +0.091
+     - -
+     - -
+     - 475,457
+     - 2026-12-21-eco-sizing.rst
+   * - ECO sizing on the routed extraction at 0.3 ns, trial on run N's routed database (extracted, before the ECO's routing)
+     - ccc027a (ECO round)
+     - ECO round, before routing
+     - +0.283 (extracted), +0.204 after the global-route repairs
+     - -
+     - +0.072
+     - -
+     - -
+     - -
+     - 2026-12-21-eco-sizing.rst
+   * - run O, make signoff of d3f2192, ccc027a's flow (SIGNOFF OPEN: electrical, 16 pins at ss; setup +0.062 ns, port skew 0.494 ns, taps 13.8 um pass)
+     - d3f2192
+     - sign-off
+     - +0.062 (sign-off, extracted)
+     - 0
+     - +0.079
+     - 0 in both passes
+     - 0 router markers, 0 antenna nets, DRC and LVS pass
+     - 488,864
+     - 2026-12-21-eco-sizing.rst

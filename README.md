@@ -10,7 +10,7 @@ The picture is the routed and filled final database of release run L.
 
 Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-1.0.rst): one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with an empty HOME, placed so that the lock is compared (3 hours 38 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record`.
 
-**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's. runs/signoff.csv now holds the recorded figures of run N, the latest run of main (below). The hand-off views of the release are those that run L wrote.
+**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's. runs/signoff.csv now holds the recorded figures of run O, the latest run of main (below). The hand-off views of the release are those that run L wrote.
 
 | target | limit | release 1.0 (run L) | from |
 |---|---|---|---|
@@ -38,37 +38,38 @@ Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-
 
 ## Since release 1.0
 
-Main carries three changes to the layout flow after the release, each from a cause found in a run:
+Main carries four changes to the layout flow after the release, each from a cause found in a run:
 
 - The clock tree stage splits the root net of each of the route table's gated trees (cfe9473). Run M, one `make signoff` in a fresh clone of cfe9473, took the slew misses at ss from 241 to 74. Its setup after the ECO round was -0.176 ns, and port 0's input registers came out 0.607 ns late against the 0.5 ns tolerance (runs/2026-12-21-eco-margin.rst).
 - The ECO round repairs setup 0.2 ns above zero on its global-route parasitics and buffers wires over 800 um (e22c3ce). On run M's routed database it met setup in func at ss by +0.004 ns, with 36 pins over the slew limit at ss.
-- The clock tree stage moves a trunk buffer that stands more than 800 um from the centre of its loads halfway between its driver and that centre, and the ECO round moves port registers on its extracted arrivals (03fa61b). Run M had two level-5 buffers beside their driver, each driving one 1,600 um wire to its leaves, above port 0's late input registers (runs/2026-12-21-far-trunks.rst).
+- The clock tree stage moves a trunk buffer that stands more than 800 um from the centre of its loads halfway between its driver and that centre, and the ECO round moves port registers on its extracted arrivals (03fa61b). Run N, one `make signoff` of 03fa61b, met port skew (0.377 ns) and left setup at -0.092 ns, 37 slew misses at ss, and one ECO buffer 16.1 um from a tap (runs/2026-12-21-far-trunks.rst).
+- The ECO round gives each cell its own placement status back after its legalisation, since setting all to PLACED had released the floorplan's tap cells; it sizes gates up on the routed extraction before its global-route repairs; and the tree stage splits a gated tree's root net from 8 loads (ccc027a, runs/2026-12-21-eco-sizing.rst).
 
-Run N is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of 03fa61b with an empty HOME, placed so that the lock is compared (3 hours 49 minutes). Its verdict was `SIGNOFF FAIL apatite_tts (not signed off): 26 passed; failed: placement, slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, record`. **Main is not signed off.** The figures of run N that differ from release 1.0:
+Run O is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of d3f2192 (ccc027a's flow, with the slack row taken out of signoff/pending) with an empty HOME, placed so that the lock is compared (3 hours 26 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record`. **Main is not signed off**: 16 pins are over the slew limit at ss, listed in signoff/pending. Every other check passes. The figures of run O that differ from release 1.0:
 
-| target | limit | main, run N (03fa61b) |
+| target | limit | main, run O (d3f2192) |
 |---|---|---|
-| core clock | 75 MHz at ss | func setup -0.092 ns at ss, 1 of 12,069 endpoints (`u_route_lookup.route_port[1]`), extracted |
-| hold | also at ff | +0.082 ns at ff; met in every mode at every corner |
-| clock at port registers | within 0.5 ns of the register mean | met at every corner; 0.377 ns at ss (port 0's input registers) |
-| clock slew | 150 ps at tt | 113.6 ps worst, every clock pin within the limit |
-| slew | 0.5 ns at every corner | 37 pins over at ss, none at tt or ff |
-| taps | every cell within 15 um of a tap | one ECO buffer 16.1 um from a tap (placement check fails) |
-| power | estimate | 119.56 mW (estimate) |
-| cells | ceiling 70,000 | 50,726 after the ECO round, 488,516 um2 |
+| core clock | 75 MHz at ss | func setup +0.062 ns at ss (`u_route_lookup.route_port[1]`), extracted; met in every mode at every corner |
+| hold | also at ff | +0.079 ns at ff; met in every mode at every corner |
+| clock at port registers | within 0.5 ns of the register mean | met at every corner; 0.494 ns at ss (port 0's input registers), 0.315 at tt, 0.196 at ff |
+| clock slew | 150 ps at tt | 114.67 ps worst, every clock pin within the limit |
+| slew | 0.5 ns at every corner | 16 pins over at ss, none at tt or ff |
+| taps | every cell within 15 um of a tap | 13.8 um worst (placement check passes) |
+| power | estimate | 119.64 mW (estimate) |
+| static IR drop | at most 3% per rail (estimate) | 0.36% on VPWR and 0.37% on VGND (estimate) |
+| cells | ceiling 70,000 | 50,692 after the ECO round, 488,864 um2 |
 
-The clocks check passes every item and fails only on the port skew row that signoff/pending still carried at 03fa61b; that row is now removed. DRC, LVS, antenna, IR drop (0.37%, estimate), gate-level simulation (24 of 24), the goals and the project's own checks pass. The layout of run N is runs/layout_routed_run_N.png. With the current signoff/pending, sign-off of run N's database reads `failed: placement; open: slack, electrical` with clocks passing (`--only slack,clocks,electrical,placement`, runs/2026-12-21-far-trunks.rst).
+DRC, LVS, antenna, gate-level simulation (24 of 24), equivalence, the goals and the project's own checks (floorplan, views, scan trace and shift, four-state, reset domains) pass in run O. The layout of run O is runs/layout_routed_run_O.png.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back check, and `make signoff` in one run from a clean checkout with the lock compared. In run L the own floorplan, views, scan-shift, four-state and reset-domain checks pass on the final database, and 28 sign-off checks pass, among them gate-level simulation, antenna, clocks, IR drop, LVS, DRC and the goals. Hold, port skew and clock slew meet at every corner, in run L and in run N of main.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back check, and `make signoff` in one run from a clean checkout with the lock compared. In run L the own floorplan, views, scan-shift, four-state and reset-domain checks pass on the final database, and 28 sign-off checks pass, among them gate-level simulation, antenna, clocks, IR drop, LVS, DRC and the goals. Hold, port skew and clock slew meet at every corner, in run L and in runs N and O of main. Setup in func at ss and the taps meet in run O of main.
 
 Open, each with its record:
 
-- Setup in func at ss: -0.110 ns in release 1.0 on five `u_route_lookup` endpoints of port 0, and -0.092 ns on one of them in run N. These ingress paths cross the macro field, through chains of buffers that the timing-driven placement keeps (runs/2026-12-21-placement-buffers.rst). A 650 um gap between the SRAM columns with every write pin facing it cures the write class at global route but stretches the grant, ingress and read address paths (runs/2026-12-21-column-gap.rst). The ECO round's setup repair stops short of its 0.2 ns aim, and the loss from its global-route parasitics to extraction was 0, 0.145 and 0.18 ns in three routings (runs/2026-12-21-far-trunks.rst). Listed in signoff/pending.
-- Slew at ss: 241 pins in release 1.0, 37 in run N: 12 below the root of the gated tree of `u_route_lookup.table_group[3]`, 6 leaf clock buffer inputs below `clknet_5_4_0_clk_regs`, whose buffer stands north of port 1's SRAMs while its leaves lie south of them, 13 logic pins, 4 antenna diodes and 2 SRAM data inputs. None at tt or ff. Listed in signoff/pending.
-- Taps on main: in run N one buffer that the ECO round inserted stands 16.1 um from a tap, against 15 um, on the first site of a row segment in the channel between port 3's SRAMs, where the floorplan's taps leave the first 16 um of the segment too far. The fix belongs in the floorplan and has not been tried. It is not listed in signoff/pending: the placement check that CI runs on the placed database passes, and sign-off fails a pending row under which nothing fails, as run N showed for the port skew row. Main's `make signoff` therefore fails on it.
-- Port skew on main passed in run N with 0.377 ns at ss, against 0.607 ns in run M. It comes from one routing, and a second run to show the margin holds was not made.
+- Slew at ss: 241 pins in release 1.0, 37 in run N and 16 in run O of main: 7 on the level-5 trunk `clknet_5_4_0_clk_regs` (its buffer's output and six leaf clock buffer inputs, 0.56 to 0.57 ns), whose buffer stands north of port 1's SRAMs while its leaves lie south of them, 2 SRAM pins (0.585 and 0.580 ns), and 5 placement-buffer pins and 2 antenna diodes at 0.50 to 0.53 ns. None at tt or ff. Listed in signoff/pending with its attempts (runs/2026-12-21-eco-sizing.rst).
+- Port skew at ss passes in run O by 6 ps (0.494 ns against 0.5 ns), on port 0's input registers below the same trunk; it was 0.377 ns in run N. The ECO round's full reroute moves these registers' arrival from run to run, and the round finds no leaf near them to move them to. Splitting trunks over 1,000 um, this one included, put an input register 0.498 ns before the register mean in the tree stage's estimate and was not taken.
+- Setup in func at ss passes in run O with +0.062 ns, from one routing; the release had -0.110 ns and run N -0.092 ns on the same ingress endpoints, whose paths cross the macro field through chains of buffers (runs/2026-12-21-placement-buffers.rst, runs/2026-12-21-column-gap.rst).
 - The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
@@ -110,7 +111,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit ddc8a1a (`.ci/run` in a clean clone with an empty HOME) passed in 25 minutes 34 seconds with `6 passed, 0 failed`, as did that of 03fa61b (32 minutes 49 seconds). Later commits change the run record and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit d3f2192, whose flow run O used (`.ci/run` in a clean clone with an empty HOME), passed in 26 minutes 8 seconds with `6 passed, 0 failed`. Later commits change the run records, signoff/pending and this README only.
 
 ## Layout of the repository
 
