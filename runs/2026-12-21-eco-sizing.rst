@@ -180,3 +180,5 @@ Port skew passes by 6 ps. Port 0's input registers below ``clknet_5_4_0_clk_regs
 The 16 pins, by the ECO round's report on the same database (same count and worst pins as sign-off): 7 on ``clknet_5_4_0_clk_regs`` (0.56 to 0.57 ns), 2 SRAM pins (``addr0[0]`` of port 0's high SRAM at 0.585 ns and ``din0[5]`` of port 3's low SRAM at 0.580 ns), 5 pins of placement buffers and 2 antenna diodes at 0.50 to 0.53 ns. Four of the last seven were not over the limit after detailed routing and came with the ECO round's full reroute. None is over at tt or ff. The row in signoff/pending gives them with their attempts.
 
 The layout of run O is runs/layout_routed_run_O.png, and runs/signoff.csv holds run O's recorded figures.
+
+With signoff/pending as committed in 7c48a64, ``signoff run signoff/apatite_tts.toml --only electrical -D build=BUILD`` on run O's build folder reads ``SIGNOFF PARTIAL apatite_tts (not signed off): 0 passed; open: electrical``.

@@ -111,7 +111,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit d3f2192, whose flow run O used (`.ci/run` in a clean clone with an empty HOME), passed in 26 minutes 8 seconds with `6 passed, 0 failed`. Later commits change the run records, signoff/pending and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsals of commit d3f2192, whose flow run O used, and of the records commit 7c48a64 (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 26 minutes 8 seconds and 20 minutes 48 seconds. Later commits change the run records and this README only.
 
 ## Layout of the repository
 
