@@ -36,16 +36,16 @@ Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-
 | mutants | 85% of the draw | 29 of 30 and 19 of 20 control (mutants check passes) | sign-off |
 | coverage | 90% lines and branches | 100% and 100% (coverage check passes) | sign-off |
 
-## Since release 1.0
+## Between release 1.0 and release 1.1
 
-Main carries four changes to the layout flow after the release, each from a cause found in a run:
+Four changes to the layout flow followed release 1.0, each from a cause found in a run:
 
 - The clock tree stage splits the root net of each of the route table's gated trees (cfe9473). Run M, one `make signoff` in a fresh clone of cfe9473, took the slew misses at ss from 241 to 74. Its setup after the ECO round was -0.176 ns, and port 0's input registers came out 0.607 ns late against the 0.5 ns tolerance (runs/2026-12-21-eco-margin.rst).
 - The ECO round repairs setup 0.2 ns above zero on its global-route parasitics and buffers wires over 800 um (e22c3ce). On run M's routed database it met setup in func at ss by +0.004 ns, with 36 pins over the slew limit at ss.
 - The clock tree stage moves a trunk buffer that stands more than 800 um from the centre of its loads halfway between its driver and that centre, and the ECO round moves port registers on its extracted arrivals (03fa61b). Run N, one `make signoff` of 03fa61b, met port skew (0.377 ns) and left setup at -0.092 ns, 37 slew misses at ss, and one ECO buffer 16.1 um from a tap (runs/2026-12-21-far-trunks.rst).
 - The ECO round gives each cell its own placement status back after its legalisation, since setting all to PLACED had released the floorplan's tap cells; it sizes gates up on the routed extraction before its global-route repairs; and the tree stage splits a gated tree's root net from 8 loads (ccc027a, runs/2026-12-21-eco-sizing.rst).
 
-Run O is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of d3f2192 (ccc027a's flow, with the slack row taken out of signoff/pending) with an empty HOME, placed so that the lock is compared (3 hours 26 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record`. **Main is not signed off**: 16 pins are over the slew limit at ss, listed in signoff/pending. Every other check passes. The figures of run O that differ from release 1.0:
+Run O is one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of d3f2192 (ccc027a's flow, with the slack row taken out of signoff/pending) with an empty HOME, placed so that the lock is compared (3 hours 26 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record`, with 16 pins over the slew limit at ss. Every other check passed. The figures of run O that differ from release 1.0:
 
 | target | limit | main, run O (d3f2192) |
 |---|---|---|
@@ -109,12 +109,13 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make check-views` | own read-back of the hand-off views (LEF, Liberty, netlists, SDC, SPEF, GDS); `VIEWS_FAULT=lef`, `liberty` or `gds` checks a copy with one pin renamed, which must fail |
 | `make views-timing` | worst slack at each port group in func and shift at ss and ff, routed block against a top on the timing models; fails when a model reads over 0.005 ns more slack than the block |
 | `make signoff` | the whole flow to GDS, the views and own checks, and the full `signoff run` (about 3 to 4 hours, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make picture`, `make picture-routed` | pictures of the placed and of the final database, `build/layout_placed.png` and `build/layout_routed.png`; `make signoff` draws both, and a recorded run's pictures are copied to `runs/` |
 | `make sram-pins` | worst setup slack at ss on each pin group of each SRAM at a back-end stage (`SRAM_PINS_STAGE`, global route by default) |
 | `make clock-wires` | each clock net's wire length per layer on the final database, and the trunks that carry register clock pins |
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsals of commit d3f2192, whose flow run O used, and of the records commit 7c48a64 (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 26 minutes 8 seconds and 20 minutes 48 seconds. Later commits change the run records and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 48ea83d (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 32 minutes, and CI on main's commit 9817b1c passed in 24 minutes 12 seconds. Later commits change the run records, the integration notes and this README only.
 
 ## Layout of the repository
 
