@@ -100,6 +100,11 @@ set eco_setup_margin 0.2
 set eco_sizing_margin 0.3
 set eco_max_wire_length 800
 set eco_slew_limit 0.475        ;# ss slew that the round's figures count against, ns
+# Round that keeps guides or wires (ECO_ROUTE, eco_keep.tcl): its repairs
+# see the routed extraction; new nets are estimated from placement.
+set eco_keep_slew_margin 10
+set eco_keep_retries 4          ;# detailed routes again after DRT-1231
+set eco_keep_span 2.0           ;# um around such a pin for nets whose wires go
 
 # ROUTING
 # Capacity kept free on each layer for the detailed router, read by the

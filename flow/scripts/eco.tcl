@@ -124,6 +124,23 @@ proc eco_figures {label} {
   return $text
 }
 
+# Cells, wires and the pins of each net as they stand before the edits,
+# port register moves included.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set net_wire([$net getName]) [net_wire_text $net]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set net_pins_before([$net getName]) [lsort $pins]
+  }
+}
+
 # PARASITICS
 # Sign-off's own SPEF files when a sign-off run has left them, else our
 # extraction with the same rules.
@@ -173,16 +190,17 @@ if {$route_diagnostic} {
   exit
 }
 
-# Cells and wires as they stand before the edits.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+# ROUTE MODE
+# ECO_ROUTE=full, the default, routes every net again below. "guides" and
+# "kept" repair on the routed extraction and keep the guides or the wires of
+# the nets that the repairs leave alone (eco_keep.tcl).
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full guides kept}} {
+  error "ECO_ROUTE is full, guides or kept, not $eco_route"
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set net_wire([$net getName]) [net_wire_text $net]
-  }
-}
+if {$eco_route ne "full"} {
+  source [file join [file dirname [info script]] eco_keep.tcl]
+} else {
 
 # EDITS
 # The repairs are those of the global-route stage, on global-route
@@ -291,6 +309,7 @@ if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
 set drc_report $backend_dir/reports/7_eco_drc.rpt
 set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_arguments
+}
 
 # ANTENNAS
 # Diodes and the router again in the same session, on the wires that it has

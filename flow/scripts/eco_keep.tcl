@@ -1,0 +1,192 @@
+# ECO ROUTE THAT KEEPS WIRES OR GUIDES
+# Sourced by eco.tcl at its top level when ECO_ROUTE is "guides" or "kept",
+# in place of its full route; the default, "full", takes every wire off and
+# routes the whole design again along a new global route.
+#
+#   guides  The repairs run on the routed extraction. The global router runs
+#           incrementally, so that only nets whose pins changed or moved get
+#           new guides, and every other net keeps the guides that it was
+#           routed along. Every wire is then taken off and the detailed
+#           router routes all nets along those guides.
+#   kept    As guides, but only the wires of nets whose pins changed or
+#           moved are taken off, and every other wire is kept. When the
+#           detailed router stops on a pin without an access point
+#           (DRT-1231), the wires of that pin's net and of every net whose
+#           pins span the pin are taken off as well, and it runs again, up to
+#           eco_keep_retries times.
+#
+# The repairs see the extraction read over placement estimates, so that only
+# new nets are estimated from placement. The kept wires must be the router's
+# own: in-session extraction writes each wire again as connected paths, which
+# the router misreads (DRT-1010), so "kept" wants ECO_SPEF_DIR, the SPEF
+# files of a separate extraction of the same database.
+
+if {$eco_route eq "kept" && ![info exists ::env(ECO_SPEF_DIR)]} {
+  error "ECO_ROUTE=kept needs ECO_SPEF_DIR, the SPEF files of a separate extraction"
+}
+set keep_spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$backend_dir/spef/7_eco_before"}]
+set keep_slew_margin [expr {[info exists ::env(ECO_KEEP_SLEW_MARGIN)] ? $::env(ECO_KEEP_SLEW_MARGIN) : $eco_keep_slew_margin}]
+
+remove_fillers
+foreach layer [array names route_adjustment] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route -start_incremental
+
+# REPAIRS ON THE EXTRACTION
+estimate_parasitics -placement
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $keep_spef_dir/$corner.spef
+}
+repair_timing -setup -setup_margin $eco_sizing_margin -sequence sizeup,swap
+puts [format "keep: extracted parasitics, sized: setup %.3f ns at %s, hold %.3f ns at %s" \
+  [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
+repair_design -slew_margin $keep_slew_margin -cap_margin $repair_cap_margin -max_wire_length $eco_max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts [format "keep: extracted parasitics, repaired: setup %.3f ns at %s, hold %.3f ns at %s" \
+  [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
+
+# LEGALIZE
+# As in the full round: unchanged cells are locked, and each gets its own
+# status back afterwards.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend unchanged [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach entry $unchanged {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+
+# CHANGED NETS
+# A net changes when one of its pins is on a new, resized or moved cell, or
+# when its pins are not those it had before the edits.
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set changed_insts $name 1
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set touched [expr {![info exists net_pins_before($name)]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed_insts $inst_name]} {
+      set touched 1
+    }
+  }
+  if {$touched || [lsort $pins] ne $net_pins_before($name)} {
+    lappend changed_nets $net
+  }
+}
+set changed_clock 0
+foreach net $changed_nets {
+  if {[is_clock_net $net]} {
+    incr changed_clock
+  }
+}
+puts "keep: [dict size $changed_insts] cells new, resized or moved; [llength $changed_nets] nets changed, $changed_clock of them clock nets"
+
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -verbose
+
+# WIRES OFF
+set cleared 0
+if {$eco_route eq "guides"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+} else {
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+}
+puts "keep: $cleared wires taken off ($eco_route)"
+check_placement
+global_connect
+
+if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+}
+set drc_report $backend_dir/reports/7_eco_drc.rpt
+set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
+
+# Nets whose pins' bounding box, widened by eco_keep_span um, holds a point.
+proc nets_spanning {x y} {
+  global eco_keep_span
+  set block [ord::get_db_block]
+  set reach [expr {int($eco_keep_span * [$block getDefUnits])}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+        && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set route_text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_text]
+  puts "keep: detailed route attempt $attempt stopped: $message; [expr {[llength $pins] / 2}] pins without access point"
+  if {$eco_route ne "kept" || [llength $pins] == 0 || $attempt >= $eco_keep_retries} {
+    error "keep: detailed route stopped after [expr {$attempt + 1}] attempts: $message"
+  }
+  foreach {line pin} $pins {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "keep: no cell for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    lassign [pin_location $iterm] x y
+    set nets [nets_spanning $x $y]
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "keep: $pin at ($x, $y): [llength [lsort -unique $nets]] more wires taken off"
+  }
+  incr attempt
+}
+puts "keep: detailed route finished after [expr {$attempt + 1}] attempts, $cleared wires taken off in all"
