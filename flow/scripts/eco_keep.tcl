@@ -3,11 +3,11 @@
 # in place of its full route; the default, "full", takes every wire off and
 # routes the whole design again along a new global route.
 #
-#   guides  The repairs run on the routed extraction. The global router runs
-#           incrementally, so that only nets whose pins changed or moved get
-#           new guides, and every other net keeps the guides that it was
-#           routed along. Every wire is then taken off and the detailed
-#           router routes all nets along those guides.
+#   guides  The repairs run on the routed extraction. Nets whose pins changed
+#           or moved lose their wires and get new guides from the global
+#           router, and every other net keeps the guides that it was routed
+#           along. Every wire is then taken off and the detailed router
+#           routes all nets along those guides.
 #   kept    As guides, but only the wires of nets whose pins changed or
 #           moved are taken off, and every other wire is kept. When the
 #           detailed router stops on a pin without an access point
@@ -31,7 +31,6 @@ remove_fillers
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
-global_route -start_incremental
 
 # REPAIRS ON THE EXTRACTION
 estimate_parasitics -placement
@@ -102,10 +101,19 @@ foreach net $changed_nets {
 }
 puts "keep: [dict size $changed_insts] cells new, resized or moved; [llength $changed_nets] nets changed, $changed_clock of them clock nets"
 
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -verbose
-
 # WIRES OFF
+# The changed nets lose their wires, and the global router routes the nets
+# without a wire, those alone. With "global_route -start_incremental" ahead
+# of the repairs, repair_design stopped on a net that the edits had not yet
+# reached (RSZ-0074, found route to 1 pins, expected 2).
 set cleared 0
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 if {$eco_route eq "guides"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -113,15 +121,17 @@ if {$eco_route eq "guides"} {
       incr cleared
     }
   }
-} else {
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+}
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
   }
 }
-puts "keep: $cleared wires taken off ($eco_route)"
+puts "keep: $cleared wires taken off ($eco_route), $unguided nets to route without a guide"
+if {$unguided > 0} {
+  error "keep: $unguided nets have neither a wire nor a guide"
+}
 check_placement
 global_connect
 
