@@ -31,6 +31,10 @@ remove_fillers
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
+# With every net wired the global router routes none, but sizing without
+# a global route in the session stopped in the router's callback (signal 11
+# in GlobalRouter::addDirtyNet), as in the full round.
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # REPAIRS ON THE EXTRACTION
 estimate_parasitics -placement
