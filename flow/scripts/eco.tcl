@@ -191,12 +191,12 @@ if {$route_diagnostic} {
 }
 
 # ROUTE MODE
-# ECO_ROUTE=full, the default, routes every net again below. "guides" and
-# "kept" repair on the routed extraction and keep the guides or the wires of
-# the nets that the repairs leave alone (eco_keep.tcl).
+# ECO_ROUTE=full, the default, routes every net again below. "kept" repairs
+# on the routed extraction and keeps the wires of the nets that the repairs
+# leave alone (eco_keep.tcl).
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full guides kept}} {
-  error "ECO_ROUTE is full, guides or kept, not $eco_route"
+if {$eco_route ni {full kept}} {
+  error "ECO_ROUTE is full or kept, not $eco_route"
 }
 if {$eco_route ne "full"} {
   source [file join [file dirname [info script]] eco_keep.tcl]

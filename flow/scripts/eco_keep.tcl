@@ -1,43 +1,53 @@
-# ECO ROUTE THAT KEEPS WIRES OR GUIDES
-# Sourced by eco.tcl at its top level when ECO_ROUTE is "guides" or "kept",
+# ECO ROUTE THAT KEEPS WIRES
+# Sourced by eco.tcl at its top level when ECO_ROUTE is "kept",
 # in place of its full route; the default, "full", takes every wire off and
 # routes the whole design again along a new global route.
 #
-#   guides  The repairs run on the routed extraction. Nets whose pins changed
-#           or moved lose their wires and get new guides from the global
-#           router, and every other net keeps the guides that it was routed
-#           along. Every wire is then taken off and the detailed router
-#           routes all nets along those guides.
-#   kept    As guides, but only the wires of nets whose pins changed or
-#           moved are taken off, and every other wire is kept. When the
-#           detailed router stops on a pin without an access point
-#           (DRT-1231), the wires of that pin's net and of every net whose
-#           pins span the pin are taken off as well, and it runs again, up to
-#           eco_keep_retries times.
+#   kept    Every wire is set aside, the design is routed globally for the
+#           repairs' estimates, and the repairs run on the routed
+#           extraction. Each net that they leave alone gets its wire back,
+#           and only the changed nets are routed again. When the detailed
+#           router stops on a pin without an access point (DRT-1231), the
+#           wires of that pin's net and of every net whose pins span the pin
+#           are taken off as well, and it runs again, up to eco_keep_retries
+#           times.
 #
-# The repairs see the extraction read over placement estimates, so that only
-# new nets are estimated from placement. The kept wires must be the router's
+# The kept wires must be the router's
 # own: in-session extraction writes each wire again as connected paths, which
 # the router misreads (DRT-1010), so "kept" wants ECO_SPEF_DIR, the SPEF
 # files of a separate extraction of the same database.
 
-if {$eco_route eq "kept" && ![info exists ::env(ECO_SPEF_DIR)]} {
-  error "ECO_ROUTE=kept needs ECO_SPEF_DIR, the SPEF files of a separate extraction"
+if {![info exists ::env(ECO_SPEF_DIR)]} {
+  error "ECO_ROUTE=$eco_route needs ECO_SPEF_DIR, the SPEF files of a separate extraction"
 }
-set keep_spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$backend_dir/spef/7_eco_before"}]
+set keep_spef_dir $::env(ECO_SPEF_DIR)
 set keep_slew_margin [expr {[info exists ::env(ECO_KEEP_SLEW_MARGIN)] ? $::env(ECO_KEEP_SLEW_MARGIN) : $eco_keep_slew_margin}]
 
+# WIRES SET ASIDE
+# Every wire is detached from its net and kept, so that the global router
+# routes the whole design and every net has a global route for the repairs'
+# estimates. A global route of the wired design routes no net, and
+# repair_design then stopped on a net without one (RSZ-0074, found route to
+# 1 pins, expected 2).
 remove_fillers
+set detached {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    lappend detached [list [$net getName] $wire]
+  }
+}
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
-# With every net wired the global router routes none, but sizing without
-# a global route in the session stopped in the router's callback (signal 11
-# in GlobalRouter::addDirtyNet), as in the full round.
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # REPAIRS ON THE EXTRACTION
-estimate_parasitics -placement
+# Global-route estimates first, then the extraction over them, so that the
+# nets that the repairs change are estimated from their global routes and
+# every other net is seen as routed.
+estimate_parasitics -global_routing
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $keep_spef_dir/$corner.spef
 }
@@ -98,44 +108,34 @@ foreach net [$block getNets] {
   }
 }
 set changed_clock 0
+set changed_names {}
 foreach net $changed_nets {
+  dict set changed_names [$net getName] 1
   if {[is_clock_net $net]} {
     incr changed_clock
   }
 }
 puts "keep: [dict size $changed_insts] cells new, resized or moved; [llength $changed_nets] nets changed, $changed_clock of them clock nets"
 
-# WIRES OFF
-# The changed nets lose their wires, and the global router routes the nets
-# without a wire, those alone. With "global_route -start_incremental" ahead
-# of the repairs, repair_design stopped on a net that the edits had not yet
-# reached (RSZ-0074, found route to 1 pins, expected 2).
+# WIRES BACK
+# Each net that the repairs left alone gets its own wire back. The wires of
+# changed nets are destroyed, and the global router routes the nets without
+# a wire, those alone.
 set cleared 0
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set restored 0
+foreach entry $detached {
+  lassign $entry name wire
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed_names $name] || [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr cleared
+  } else {
+    $wire attach $net
+    incr restored
   }
 }
+puts "keep: $restored wires put back, $cleared taken off"
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
-if {$eco_route eq "guides"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
-  }
-}
-puts "keep: $cleared wires taken off ($eco_route), $unguided nets to route without a guide"
-if {$unguided > 0} {
-  error "keep: $unguided nets have neither a wire nor a guide"
-}
 check_placement
 global_connect
 
@@ -174,7 +174,7 @@ while 1 {
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_text]
   puts "keep: detailed route attempt $attempt stopped: $message; [expr {[llength $pins] / 2}] pins without access point"
-  if {$eco_route ne "kept" || [llength $pins] == 0 || $attempt >= $eco_keep_retries} {
+  if {[llength $pins] == 0 || $attempt >= $eco_keep_retries} {
     error "keep: detailed route stopped after [expr {$attempt + 1}] attempts: $message"
   }
   foreach {line pin} $pins {
