@@ -135,6 +135,31 @@ foreach entry $detached {
   }
 }
 puts "keep: $restored wires put back, $cleared taken off"
+
+# PIN ACCESS
+# The detailed router computes pin access only for cells that changed, and
+# stopped on pins of unchanged cells that a changed net reaches (DRT-1231 on
+# RESET_B of unchanged registers on a changed reset net). Each unchanged
+# cell on a changed net is set down again at its own location, so that the
+# router takes it as moved.
+set touched_cells 0
+foreach net $changed_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $changed_insts $name] || [info exists set_down($name)] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set set_down($name) 1
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr touched_cells
+  }
+}
+puts "keep: $touched_cells unchanged cells on changed nets set down again"
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 check_placement
 global_connect
