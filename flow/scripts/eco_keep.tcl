@@ -140,8 +140,8 @@ puts "keep: $restored wires put back, $cleared taken off"
 # The detailed router computes pin access only for cells that changed, and
 # stopped on pins of unchanged cells that a changed net reaches (DRT-1231 on
 # RESET_B of unchanged registers on a changed reset net). Each unchanged
-# cell on a changed net is set down again at its own location, so that the
-# router takes it as moved.
+# cell on a changed net is moved by a site and back, so that the router
+# takes it as moved.
 set touched_cells 0
 foreach net $changed_nets {
   foreach iterm [$net getITerms] {
@@ -154,6 +154,7 @@ foreach net $changed_nets {
     lassign [$inst getLocation] x y
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 460}] $y
     $inst setLocation $x $y
     $inst setPlacementStatus $status
     incr touched_cells
