@@ -137,30 +137,57 @@ foreach entry $detached {
 puts "keep: $restored wires put back, $cleared taken off"
 
 # PIN ACCESS
-# The detailed router computes pin access only for cells that changed, and
-# stopped on pins of unchanged cells that a changed net reaches (DRT-1231 on
-# RESET_B of unchanged registers on a changed reset net). Each unchanged
-# cell on a changed net is moved by a site and back, so that the router
-# takes it as moved.
-set touched_cells 0
-foreach net $changed_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[dict exists $changed_insts $name] || [info exists set_down($name)] || [[$inst getMaster] isBlock]} {
-      continue
+# With the wires of their neighbours kept, pins on changed nets had no
+# access point (DRT-1231 on RESET_B of unchanged registers on a changed
+# net), and the router went on once the wires of the nets spanning such a
+# pin were taken off. So before routing, every signal net whose pins'
+# bounding box, widened by eco_keep_span um, holds a pin of a changed net
+# loses its wire. Clock nets keep theirs.
+set dbu [$block getDefUnits]
+set reach [expr {int($eco_keep_span * $dbu)}]
+set bin_size [expr {20 * $dbu}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set x0 [expr {([$box xMin] - $reach) / $bin_size}]
+  set x1 [expr {([$box xMax] + $reach) / $bin_size}]
+  set y0 [expr {([$box yMin] - $reach) / $bin_size}]
+  set y1 [expr {([$box yMax] + $reach) / $bin_size}]
+  for {set bx $x0} {$bx <= $x1} {incr bx} {
+    for {set by $y0} {$by <= $y1} {incr by} {
+      lappend bins($bx,$by) $net
     }
-    set set_down($name) 1
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + 460}] $y
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    incr touched_cells
   }
 }
-puts "keep: $touched_cells unchanged cells on changed nets set down again"
+set neighbours {}
+foreach net $changed_nets {
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    set key "[expr {$x / $bin_size}],[expr {$y / $bin_size}]"
+    if {![info exists bins($key)]} {
+      continue
+    }
+    foreach other $bins($key) {
+      set box [$other getTermBBox]
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+          && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+array unset bins
+set neighbour_wires 0
+dict for {name net} $neighbours {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr neighbour_wires
+    incr cleared
+  }
+}
+puts "keep: $neighbour_wires wires of nets beside the pins of changed nets taken off"
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 check_placement
 global_connect
