@@ -142,12 +142,13 @@ puts "keep: $restored wires put back, $cleared taken off"
 # net), and the router went on once the wires of the nets spanning such a
 # pin were taken off. So before routing, every signal net whose pins'
 # bounding box, widened by eco_keep_span um, holds a pin of a changed net
-# loses its wire. Clock nets keep theirs.
+# loses its wire. Clock nets keep theirs unless ECO_KEEP_CLEAR_CLOCK is 1.
+set keep_clear_clock [expr {[info exists ::env(ECO_KEEP_CLEAR_CLOCK)] && $::env(ECO_KEEP_CLEAR_CLOCK)}]
 set dbu [$block getDefUnits]
 set reach [expr {int($eco_keep_span * $dbu)}]
 set bin_size [expr {20 * $dbu}]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || ([is_clock_net $net] && !$keep_clear_clock)} {
     continue
   }
   set box [$net getTermBBox]
@@ -180,14 +181,18 @@ foreach net $changed_nets {
 }
 array unset bins
 set neighbour_wires 0
+set neighbour_clock 0
 dict for {name net} $neighbours {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr neighbour_wires
     incr cleared
+    if {[is_clock_net $net]} {
+      incr neighbour_clock
+    }
   }
 }
-puts "keep: $neighbour_wires wires of nets beside the pins of changed nets taken off"
+puts "keep: $neighbour_wires wires of nets beside the pins of changed nets taken off, $neighbour_clock of them clock nets"
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 check_placement
 global_connect
