@@ -193,7 +193,9 @@ if {$route_diagnostic} {
 # ROUTE MODE
 # ECO_ROUTE=full, the default, routes every net again below. "kept" repairs
 # on the routed extraction and keeps the wires of the nets that the repairs
-# leave alone (eco_keep.tcl).
+# leave alone (eco_keep.tcl). No make target sets it: on run Q's database its
+# detailed route stopped on DRT-1231 in each of four trials
+# (runs/2026-12-22-eco-kept-wires.rst).
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route ni {full kept}} {
   error "ECO_ROUTE is full or kept, not $eco_route"
