@@ -99,6 +99,14 @@ set eco_setup_margin 0.2
 # -1.308 ns on global-route parasitics before timing repair.
 set eco_sizing_margin 0.3
 set eco_max_wire_length 800
+# The round's design repair keeps a wider slew margin than the stages before
+# it, since its repairs see global-route parasitics and the routed extraction
+# then reads higher. In the release run of 48ea83d, repaired at 20% (0.40 ns
+# at ss), the round left 20 pins over 0.5 ns after its route, the worst at
+# 0.521 ns, 0.121 ns above the repair's aim. At 30% the aim is 0.35 ns, and
+# the same rise gives 0.471 ns, inside the 0.475 ns that the round counts
+# against. 40% was rejected on run N's database (above).
+set eco_repair_slew_margin 30
 set eco_slew_limit 0.475        ;# ss slew that the round's figures count against, ns
 
 # ROUTING

@@ -230,7 +230,7 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 estimate_parasitics -global_routing
 puts [format "global-route parasitics: setup %.3f ns at %s, hold %.3f ns at %s" \
   [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $eco_max_wire_length
+repair_design -slew_margin $eco_repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
