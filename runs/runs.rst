@@ -486,3 +486,33 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - -
      - 2026-12-22-eco-incremental.rst
+   * - release candidate run Q, ``make signoff`` in a fresh clone (SIGNOFF OPEN: 20 pins over the slew limit at ss; repeats run P of 48ea83d)
+     - 6286902
+     - sign-off
+     - +0.025
+     - 0
+     - +0.087
+     - 0 in both passes
+     - 0
+     - 490,968
+     - 2026-12-22-release-1.1.rst
+   * - ECO round at a 30% slew margin, trial on run Q's database at 4 threads (no pin over 0.475 ns at ss)
+     - d68146f
+     - ECO round
+     - +0.047
+     - 0
+     - +0.074
+     - -
+     - 0
+     - -
+     - 2026-12-22-release-1.1.rst
+   * - ECO round keeping the wires of untouched nets, four trials on run Q's database (396 nets changed; DRT-1231 on an untouched register's RESET_B in each)
+     - 8314fd3 to 9c56fa4
+     - ECO round, detailed route
+     - +0.043 (extraction and estimates, before routing)
+     - -
+     - +0.101
+     - -
+     - -
+     - -
+     - 2026-12-22-eco-kept-wires.rst
