@@ -1,7 +1,7 @@
 Apatite-TTS integration notes
 =============================
 
-Apatite-TTS is delivered as one hardened block, ``apatite_tts``, routed on met1 to met4 with its supply straps on met5. These notes give what chip integration needs to place, power, clock, time and test it. The function at the ports is specified in the Apatite-TTS interface, and the design in the Apatite-TTS specification. Figures come from release run L (runs/2026-12-21-release-1.0.rst), made on the release commit, unless a line names another run, and the block's sign-off state is given under Open items.
+Apatite-TTS is delivered as one hardened block, ``apatite_tts``, routed on met1 to met4 with its supply straps on met5. These notes give what chip integration needs to place, power, clock, time and test it. The function at the ports is specified in the Apatite-TTS interface, and the design in the Apatite-TTS specification. Figures come from release run S (runs/2026-12-22-release-1.1.rst), ``make signoff`` of the release commit eb4ccc0, unless a line names another run, and the block's sign-off state is given under Open items.
 
 Views
 -----
@@ -108,7 +108,7 @@ Power
 
 The y figures are strap centres. The chip grid must meet each strap at both the west and the east edge of the outline, on met5 at the strap's own y. The SRAMs are fed from the same straps through their met4 rings, so no other supply pin exists.
 
-The block was judged with its supplies fed at the 152 strap ends (the ``power.sources`` of the sign-off configuration). On the workload run at 13.333 ns, its static drop at tt was 6.47 mV (0.36%) on ``VPWR`` and 6.63 mV (0.37%) on ``VGND``, for 119.57 mW of total power. These are estimates, because each SRAM is taken as 5 mW from its typical view. The drop of the chip grid up to the strap ends adds to the block's. Of the 3% limit, the block uses 0.37%, and the chip grid may use the remaining 2.63% (47 mV of the 54 mV at 1.80 V) up to the strap ends.
+The block was judged with its supplies fed at the 152 strap ends (the ``power.sources`` of the sign-off configuration). On the workload run at 13.333 ns, its static drop at tt was 6.49 mV (0.36%) on ``VPWR`` and 6.65 mV (0.37%) on ``VGND``, for 120.13 mW of total power. These are estimates, because each SRAM is taken as 5 mW from its typical view. The drop of the chip grid up to the strap ends adds to the block's. Of the 3% limit, the block uses 0.37%, and the chip grid may use the remaining 2.63% (47 mV of the 54 mV at 1.80 V) up to the strap ends.
 
 Clocks
 ------
@@ -127,42 +127,42 @@ Clocks
      - SRAM clock pins, min to max
    * - ``clk``, ss
      - 5,601
-     - 3.637 to 4.758 ns
-     - 4.267 ns
-     - 4.254 and 4.288 ns
-     - 3.785 to 4.700 ns
+     - 3.555 to 4.794 ns
+     - 4.252 ns
+     - 4.201 and 4.326 ns
+     - 3.794 to 4.562 ns
    * - ``clk``, tt
      - 5,601
-     - 2.037 to 2.694 ns
-     - 2.415 ns
-     - 2.442 and 2.452 ns
-     - 2.167 to 2.688 ns
+     - 1.991 to 2.698 ns
+     - 2.410 ns
+     - 2.406 and 2.475 ns
+     - 2.170 to 2.626 ns
    * - ``clk``, ff
      - 5,601
-     - 1.339 to 1.782 ns
-     - 1.604 ns
-     - 1.627 and 1.643 ns
-     - 1.438 to 1.781 ns
+     - 1.313 to 1.784 ns
+     - 1.603 ns
+     - 1.609 and 1.658 ns
+     - 1.444 to 1.747 ns
    * - ``reg_clk``, ss
      - 92
-     - 1.042 to 1.187 ns
-     - 1.145 ns
-     - 1.126 and 1.164 ns
+     - 1.035 to 1.165 ns
+     - 1.129 ns
+     - 1.114 and 1.145 ns
      -
    * - ``reg_clk``, tt
      - 92
-     - 0.594 to 0.681 ns
-     - 0.655 ns
-     - 0.644 and 0.667 ns
+     - 0.589 to 0.666 ns
+     - 0.644 ns
+     - 0.635 and 0.653 ns
      -
    * - ``reg_clk``, ff
      - 92
-     - 0.401 to 0.464 ns
-     - 0.445 ns
-     - 0.437 and 0.453 ns
+     - 0.398 to 0.452 ns
+     - 0.437 ns
+     - 0.431 and 0.442 ns
      -
 
-The input registers lie within 0.427 ns of the register mean at ss and the output registers within 0.404 ns, inside the 0.5 ns that the port budgets allow.
+The input registers lie within 0.309 ns of the register mean at ss and the output registers within 0.260 ns, inside the 0.5 ns that the port budgets allow.
 
 Port budgets inside the block count from the mean arrival at the port registers, so the chip's clock plan should take the mean of the input and output registers as the block's latency. The timing models include these delays in their arcs from each clock pin. With the tester's clocks in shift and capture, ``clk`` and ``reg_clk`` must arrive in phase at the block's pins from one timing generator.
 
@@ -184,37 +184,37 @@ The block takes the outside delays below as its constraints, each from the mean 
      - clk, 13.333 ns
      - 6.0 ns
      - 6.93 ns
-     - 1.746 ns (``rx1`` control)
+     - 1.789 ns (``rx1`` control)
    * - ``rxP_credit`` out
      - clk
      - 6.0 ns
      - 6.93 ns
-     - 0.799 ns (``rx0_credit``)
+     - 0.966 ns (``rx0_credit``)
    * - ``txP_valid``, ``_data``, ``_end``, ``_vc`` out
      - clk
      - 5.3 ns
      - 7.63 ns
-     - 4.183 ns
+     - 4.215 ns
    * - ``txP_credit`` in
      - clk
      - 5.3 ns
      - 7.63 ns
-     - 4.272 ns
+     - 4.352 ns
    * - ``tc_valid``, ``tc_value`` in
      - clk
      - 6.7 ns
      - 6.23 ns
-     - 3.042 ns
+     - 2.978 ns
    * - ``lane_rst_n`` out
      - clk
      - 5.3 ns
      - 7.63 ns
-     - 6.070 ns
+     - 6.649 ns
    * - ``reg_*`` in and out
      - reg_clk, 40 ns
      - 16 ns
      - 23.6 ns
-     - 21.042 ns
+     - 21.052 ns
    * - ``scan_*`` (shift and capture)
      - clk and reg_clk, 40 ns
      - 16 ns
@@ -287,7 +287,7 @@ Scan is full, with nine chains that hold every flop of the block. The SRAMs are 
      - 92
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The chains hold 5,675 flops with none left off, as traced on the final netlist of release run L.
+The chains hold 5,675 flops with none left off, as traced on the final netlist of release run S.
 
 - In shift mode ``test_mode`` and ``scan_en`` are 1 and the chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 25 MHz. The chip times shift with the shift models (Timing models). In capture mode ``test_mode`` is 1 and ``scan_en`` is 0 for the capture pulse.
 - ``clk`` and ``reg_clk`` must come from one 40 ns timing generator in phase, because ``scan_en`` reaches the chains of both clocks.
@@ -307,7 +307,7 @@ Each corner has a model for func mode and one for shift mode, each as a late and
 - ``rst_n`` and ``reg_rst_n``: data delay from the pin plus the check, as the block's ``set_max_delay -ignore_clock_latency`` takes it
 - clock-to-output: the model's tables moved to the derated latest arrival at the pin, and in the early file to the derated earliest
 
-The top adds its own driving cell delay at each input pin. The hold arcs leave the block's driving cell delay out. The setup arcs keep it, so the model reads 0.03 to 0.14 ns less setup slack than the block at the inputs. Without it they would lose the wire from the pin as well and read up to 0.021 ns too much.
+The top adds its own driving cell delay at each input pin. The hold arcs leave the block's driving cell delay out. The setup arcs keep it, so the model reads 0.03 to 0.14 ns less setup slack than the block at the inputs. Without it they would lose the wire from the pin as well, and read up to 0.021 ns too much on run O.
 
 The chip reads both files of a corner, the early one for min analysis, and sources ``apatite_tts_chip.sdc`` with the instance name set:
 
@@ -327,9 +327,9 @@ The chip reads both files of a corner, the early one for min analysis, and sourc
 - a path is timed on one side only
 - a mode's own groups have no setup path (func: time codes, register port and resets; shift: test)
 
-The tolerance covers only what the top computes in another way. The arcs are measured on the same database, parasitics and derates as the block, so what remains is the driving cell's delay into the model pin's lumped capacitance in place of the extracted net, and the 1 ps rounding of the tables. On run O these leave the model at most 0.001 ns above the block. A tolerance of 0.005 ns stays above these, and is a tenth of the hold uncertainty and under 1% of the smallest slack at a port (0.672 ns, ``rx0_credit``).
+The tolerance covers only what the top computes in another way. The arcs are measured on the same database, parasitics and derates as the block, so what remains is the driving cell's delay into the model pin's lumped capacitance in place of the extracted net, and the 1 ps rounding of the tables. In release run S these leave the model at most 0.001 ns above the block. A tolerance of 0.005 ns stays above these, and is a tenth of the hold uncertainty and under 1% of the smallest setup slack at a port (0.966 ns, ``rx0_credit``).
 
-The figures below come from run O, ``make signoff`` of d3f2192, whose database the models were written from. Before is the model as ``views.tcl`` wrote it until this change, as in release 1.0, timed the same way. It fails the check, with ``rx0_credit`` setup 0.507 ns and the resets 1.301 ns above the block. After is the model written now. None of the 836 worst port paths at ss in func passes an SRAM, so no figure here rests on the typical SRAM views.
+``make views-timing`` passed in release run S. At ss in func the model reads from 0.135 ns less to 0.001 ns more setup slack than the routed block at the port groups, and from 0.019 ns less to 0.001 ns more hold slack, inside the 0.005 ns tolerance. The block and after figures below come from that run, on whose database the release 1.1 models were written. Before is the model as ``views.tcl`` wrote it for release 1.0, here written on run O's database (``make signoff`` of d3f2192) and timed there the same way. It fails the check, with ``rx0_credit`` setup 0.507 ns and the resets 1.301 ns above the block. None of the 836 worst port paths at ss in func passes an SRAM, so no figure here rests on the typical SRAM views.
 
 At ss in func mode (ns, worst block slack of the four ports, and model minus block as a range over the ports):
 
@@ -347,79 +347,79 @@ At ss in func mode (ns, worst block slack of the four ports, and model minus blo
      - hold, after
    * - ``rxP`` data
      - in
-     - 3.228
+     - 3.619
      - 0.180 to 0.336
-     - -0.135 to -0.042
-     - 0.909
+     - -0.135 to -0.048
+     - 1.046
      - 0.265 to 0.398
-     - -0.021 to 0.000
+     - -0.001
    * - ``rxP`` valid, end, vc
      - in
-     - 1.824
+     - 1.789
      - 0.286 to 0.388
-     - -0.086 to -0.048
-     - 0.943
+     - -0.106 to -0.047
+     - 1.070
      - 0.259 to 0.272
-     - -0.002 to -0.001
+     - -0.001
    * - ``rxP_credit``
      - out
-     - 0.672
+     - 0.966
      - 0.440 to 0.507
-     - 0.000 to 0.001
-     - 2.072
+     - 0.001
+     - 2.006
      - 0.321 to 0.466
      - 0.000 to 0.001
    * - ``txP`` data
      - out
-     - 4.333
+     - 4.284
      - 0.312 to 0.366
      - 0.000 to 0.001
-     - 1.264
+     - 1.269
      - 0.278 to 0.320
-     - 0.000
+     - 0.000 to 0.001
    * - ``txP_credit``
      - in
-     - 4.282
+     - 4.352
      - 0.269 to 0.290
      - -0.057 to -0.034
-     - 0.780
+     - 0.749
      - 0.281 to 0.438
-     - -0.025 to -0.001
+     - -0.019 to -0.003
    * - ``txP`` valid, end, vc
      - out
-     - 4.227
+     - 4.215
      - 0.300 to 0.371
      - 0.000 to 0.001
-     - 1.124
+     - 1.225
      - 0.271 to 0.351
      - 0.000 to 0.001
    * - time codes
      - in
-     - 2.997
+     - 2.978
      - 0.266
      - -0.035
-     - 1.463
+     - 1.437
      - 0.270
      - -0.001
    * - register port
      - in
-     - 21.041
+     - 21.052
      - 0.113
      - -0.042
-     - 0.453
+     - 0.371
      - 0.073
-     - 0.000
+     - -0.001
    * - register port
      - out
-     - 21.542
+     - 21.449
      - 0.149
      - 0.001
-     - 1.228
+     - 1.224
      - 0.117
      - 0.000
    * - ``rst_n``, ``reg_rst_n``
      - in
-     - 12.992
+     - 12.993
      - 1.301
      - -0.045
      - -
@@ -427,10 +427,10 @@ At ss in func mode (ns, worst block slack of the four ports, and model minus blo
      - -
    * - ``lane_rst_n``
      - out
-     - 6.077
+     - 6.649
      - 0.284
-     - 0.001
-     - 1.292
+     - 0.000
+     - 0.774
      - 0.279
      - 0.000
 
@@ -446,20 +446,20 @@ In the other modes and corners that ``make views-timing`` compares (ns):
      - ``scan_in`` setup and hold, block (model minus block)
      - ``scan_out`` setup and hold, block (model minus block)
    * - func, ff
-     - -0.050 to 0.001
-     - -0.012 to 0.000
+     - -0.070 to 0.001
+     - -0.006 to 0.000
      - -
      - -
    * - shift, ss
      - -0.135 to 0.001
-     - -0.025 to 0.001
-     - 19.920 (-0.059) and 0.806 (-0.001)
-     - 18.097 (0.001) and 1.730 (0.000)
+     - -0.019 to 0.001
+     - 19.904 (-0.059) and 0.856 (-0.001)
+     - 18.042 (0.001) and 1.140 (0.001)
    * - shift, ff
-     - -0.050 to 0.001
-     - -0.012 to 0.000
-     - 22.304 (-0.025) and 0.218 (-0.001)
-     - 21.693 (0.000) and 0.522 (0.000)
+     - -0.070 to 0.001
+     - -0.006 to 0.000
+     - 22.293 (-0.025) and 0.238 (0.000)
+     - 21.681 (0.000) and 0.310 (0.000)
 
 ``rxP_credit[7:4]``, ``txP_credit[7:4]`` and ``txP_vc[2]`` have no arcs in any model, because they are constant with four VCs, and ``test_mode`` and ``scan_en`` have none, because each mode holds them constant. Setup and hold arcs do not vary with input slew, and the clock-to-output tables vary with load only.
 
@@ -480,10 +480,10 @@ The SRAM views are typical only. These figures therefore rest on estimates:
 Open items
 ----------
 
-Release 1.0 is not signed off. These misses of release run L are open, each with its record in ``runs/`` and a row in the release's ``signoff/pending``:
+Release 1.1 is signed off. Release run S gave ``SIGNOFF PASS apatite_tts`` with an empty ``signoff/pending``, and the project's own checks in the run passed: floorplan, views and views-timing, scan trace and shift, four-state and reset domains.
 
-- Setup in func at ss misses by 0.110 ns on five ``u_route_lookup`` endpoints of port 0 (``rx0_*`` to the route lookup), 0.357 ns in all. The chip sees no effect at the ports, whose budgets all meet, but the block does not close 75 MHz at ss by 0.8%.
-- 241 pins are over the 0.5 ns slew limit at ss and 14 at tt, all inside the block. None is at a port.
-- The release's timing models carry no on-chip variation, no arcs for the scan and test ports and no reset bound. Views written by the current flow carry all three (Timing models).
+These limits of the sign-off remain:
 
-Every other sign-off check passes in run L, gate-level simulation, hold, port skew and the clock slew limit included. Later changes to the layout flow, after the release, are given in the README and runs/2026-12-21-eco-margin.rst. They do not change these views.
+- Power, the static drop and every timing path into or out of an SRAM are estimates, because they rest on the typical SRAM views (Estimates).
+- Glitch power is left out, because the activity comes from a simulation without cell delays.
+- DRC did not check density, and DRC and LVS treat the SRAMs as the kit's black boxes, which are not checked inside.

@@ -516,3 +516,23 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - -
      - -
      - 2026-12-22-eco-kept-wires.rst
+   * - run R, ``make signoff`` in a fresh clone (SIGNOFF FAIL only on the stale electrical row of signoff/pending; no pin over the slew limit)
+     - d68146f
+     - sign-off
+     - +0.047
+     - 0
+     - +0.074
+     - 0 in both passes
+     - 0
+     - 498,647
+     - 2026-12-22-release-1.1.rst
+   * - release 1.1, run S, ``make signoff`` in a fresh clone (SIGNOFF PASS)
+     - eb4ccc0
+     - sign-off
+     - +0.047
+     - 0
+     - +0.074
+     - 0 in both passes
+     - 0
+     - 498,647
+     - 2026-12-22-release-1.1.rst

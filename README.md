@@ -4,13 +4,51 @@ Apatite-TTS is the four-port time-triggered SpaceFibre switching core of a paylo
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed and filled final database of release run L.
+The picture is the routed and filled final database of release run S, the run of release 1.1. runs/layout_placed_release_1.1.png shows its placement, and runs/layout_routed_release_1.0.png the final database of release 1.0.
+
+## Release 1.1
+
+Release 1.1 is commit eb4ccc0, made from release run S (runs/2026-12-22-release-1.1.rst): one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with an empty HOME, placed so that the lock is compared (1 hour 50 minutes, 16:51 to 18:41 UTC on 2026-12-22). Its verdict was `SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record`. **Release 1.1 is signed off.** Its signoff/pending has no row. The project's own checks in the run pass too: floorplan, views, views-timing, scan trace and shift, four-state and reset domains.
+
+The release differs from release 1.0 in the layout flow, the hand-off views and their checks only. The RTL is that of release 1.0, frozen at 613aece, and the outline and locked limits are unchanged. The changes, each from a cause found in a run:
+
+- The tree stage splits the root net of each gated tree of the route table (cfe9473) and moves far trunk buffers toward their loads (03fa61b). Last-level trunk buffers whose loads lie beyond an SRAM move to the loads' side, driven by a copy of a buffer of the same tree and depth (d23a5d2).
+- The global-route stage puts a buffer beside each SRAM input pin whose slew at ss is over 0.30 ns (d23a5d2).
+- The ECO round sizes gates on the routed extraction, repairs setup 0.2 ns above zero and buffers wires over 800 um (e22c3ce, ccc027a). Its design repair keeps a 30% slew margin (d68146f), and it reports setup, hold, port-register offsets and slew pins by class before and after on its own extraction, and the nets whose wires changed (f06cd12).
+- The timing models carry the block's derates, the reset bounds and a shift-mode model at each corner, with early files for min analysis, and `make views-timing` fails when a model reads more than 0.005 ns more slack than the routed block (75a8e6e).
+
+| target | limit | release 1.1 (run S) | from |
+|---|---|---|---|
+| throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | sign-off, bench workload run |
+| header latency | at most 8 cycles, no spread | 8 and 8 | sign-off, bench latency run |
+| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup +0.047 ns at ss, extracted, into port 0's low SRAM (`addr1[3]`, rests on the typical SRAM view with its 10% derate); +0.087 ns on the ingress lookup, the worst path that passes no SRAM | sign-off, ECO report |
+| register port, scan shift | 25 MHz | shift mode: setup and hold met at every corner | sign-off |
+| hold | 50 ps uncertainty, also at ff | +0.074 ns at ff; met in func, shift and capture at every corner | sign-off |
+| clock at port registers | within 0.5 ns of the register mean | 0.309 ns at ss (port 3's input registers), 0.216 at tt, 0.143 at ff | sign-off, clock report |
+| clock slew | 150 ps at tt | 116.2 ps worst | sign-off |
+| slew | 0.5 ns at every corner | no pin over; worst 0.360 ns at ss (`addr0[6]` of port 0's high SRAM) | sign-off |
+| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | sdc and constrained checks pass; views-timing passes | sign-off, views timing |
+| outline | 1.5:1, 46% utilization, die 6,530,000 to 6,544,000 um2 | die 3125.24 x 2091.68 um (6,537,002 um2); goals check passes | sign-off |
+| layers | signals met1 to met4, met5 supply only | routing check passes | sign-off |
+| antennas | no net over the rule | none | sign-off |
+| DRC and LVS | clean | DRC passes (3 of 3, the kit's KLayout deck; density not checked); LVS passes (11 of 11) | sign-off |
+| power | estimate for the IR drop | 120.13 mW on the workload run at 13.333 ns (estimate: the SRAMs have typical views only) | sign-off |
+| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.36% on VPWR and 0.37% on VGND, fed at the 152 met5 strap ends (estimate) | sign-off |
+| approved cells | zero instances outside the list at every checkpoint | 0 at every checkpoint from synthesis to the ECO round | stage checks |
+| cells | planned 35,000, ceiling 70,000 | 35,306 synthesized; 51,180 after the ECO round, 498,647 um2 | stage reports |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off |
+| mutants | 85% of the draw | 29 of 30 and 19 of 20 control (mutants check passes) | sign-off |
+| coverage | 90% lines and branches | 100% and 100% (coverage check passes) | sign-off |
+
+The hand-off views of the release are those that run S wrote, in `build/backend/views` of its clone, and `make check-views` and `make views-timing` passed on them. runs/signoff.csv holds run S's recorded figures.
+
+Run Q, the same command on 6286902 (the flow before d68146f), read `SIGNOFF OPEN apatite_tts (not signed off): 29 passed; open: electrical; ...` with 20 pins over the slew limit at ss (worst 0.521 ns), and repeated run P of 48ea83d figure for figure. Run R, of d68146f, made run S's layout and read `SIGNOFF FAIL` only because its signoff/pending still held the electrical row, under which nothing failed (`nothing fails under the pending row apatite_tts:electrical: remove the row`). The pictures of run Q are runs/layout_routed_run_Q.png and runs/layout_placed_run_Q.png.
 
 ## Release 1.0
 
 Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-1.0.rst): one uninterrupted `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with an empty HOME, placed so that the lock is compared (3 hours 38 minutes). Its verdict was `SIGNOFF OPEN apatite_tts (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record`.
 
-**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's. runs/signoff.csv now holds the recorded figures of run O, the latest run of main (below). The hand-off views of the release are those that run L wrote.
+**Release 1.0 is not signed off.** Setup in func at ss misses by 0.110 ns on 5 of 12,069 endpoints, and 241 pins are over the 0.5 ns slew limit at ss. Both stood in the release's signoff/pending with their causes after at least three attempts each, so the release is made from run L's database. Every other sign-off check passes, and so do the project's own checks in the run. Run L repeats run K, the earlier run of commit 17f420e, figure for figure. The figures in the table below are run L's. runs/signoff.csv now holds the recorded figures of release 1.1 (above). The hand-off views of the release are those that run L wrote.
 
 | target | limit | release 1.0 (run L) | from |
 |---|---|---|---|
@@ -63,14 +101,13 @@ DRC, LVS, antenna, gate-level simulation (24 of 24), equivalence, the goals and 
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back check, and `make signoff` in one run from a clean checkout with the lock compared. In run L the own floorplan, views, scan-shift, four-state and reset-domain checks pass on the final database, and 28 sign-off checks pass, among them gate-level simulation, antenna, clocks, IR drop, LVS, DRC and the goals. Hold, port skew and clock slew meet at every corner, in run L and in runs N and O of main. Setup in func at ss and the taps meet in run O of main.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs, frozen at commit 613aece, the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back and timing checks, and `make signoff` in one run from a clean checkout with the lock compared. Release 1.1 is signed off: in run S every sign-off check passes or is not applicable, and so do the project's own floorplan, views, views-timing, scan-shift, four-state and reset-domain checks. No pin is over the slew limit at any corner, the worst at ss being 0.360 ns, and every port register is within 0.309 ns of the register mean at ss.
 
 Open, each with its record:
 
-- Slew at ss: 241 pins in release 1.0, 37 in run N and 16 in run O of main: 7 on the level-5 trunk `clknet_5_4_0_clk_regs` (its buffer's output and six leaf clock buffer inputs, 0.56 to 0.57 ns), whose buffer stands north of port 1's SRAMs while its leaves lie south of them, 2 SRAM pins (0.585 and 0.580 ns), and 5 placement-buffer pins and 2 antenna diodes at 0.50 to 0.53 ns. None at tt or ff. Listed in signoff/pending with its attempts (runs/2026-12-21-eco-sizing.rst).
-- Port skew at ss passes in run O by 6 ps (0.494 ns against 0.5 ns), on port 0's input registers below the same trunk; it was 0.377 ns in run N. The ECO round's full reroute moves these registers' arrival from run to run, and the round finds no leaf near them to move them to. Splitting trunks over 1,000 um, this one included, put an input register 0.498 ns before the register mean in the tree stage's estimate and was not taken.
-- Setup in func at ss passes in run O with +0.062 ns, from one routing; the release had -0.110 ns and run N -0.092 ns on the same ingress endpoints, whose paths cross the macro field through chains of buffers (runs/2026-12-21-placement-buffers.rst, runs/2026-12-21-column-gap.rst).
-- The timing models carry no on-chip variation, so at the ports they read 0.12 to 0.50 ns more setup slack than the block (doc/integration.rst).
+- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. A round that keeps the wires of untouched nets stopped in the detailed router's first pass with DRT-1231, on pins of cells that the repairs had not touched, in every trial on runs O and Q, also with the wires of up to 7,891 neighbouring nets taken off. It stays in the flow as a trial mode that no make target sets (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst).
+- Setup at ss passes by +0.047 ns, from one routing, on a path into the read address of port 0's low SRAM. Its slack rests on the SRAM's typical view with a 10% derate, so it is an estimate. The worst path that passes no SRAM is the ingress lookup at +0.087 ns (run Q +0.025 ns, run O +0.062 ns). The stage report's path classes do not include the SRAM read-address pins, so the worst endpoint falls in no class there.
+- The timing models read up to 0.135 ns less setup slack than the block at the inputs, since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
 
@@ -108,7 +145,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make backend`, `make views` | clock tree, routing, ECO, fill and GDS, and the hand-off views |
 | `make check-views` | own read-back of the hand-off views (LEF, Liberty, netlists, SDC, SPEF, GDS); `VIEWS_FAULT=lef`, `liberty` or `gds` checks a copy with one pin renamed, which must fail |
 | `make views-timing` | worst slack at each port group in func and shift at ss and ff, routed block against a top on the timing models; fails when a model reads over 0.005 ns more slack than the block |
-| `make signoff` | the whole flow to GDS, the views and own checks, and the full `signoff run` (about 3 to 4 hours, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole flow to GDS, the views and own checks, and the full `signoff run` (about 2 hours at pinned threads on a 15-core machine, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make picture`, `make picture-routed` | pictures of the placed and of the final database, `build/layout_placed.png` and `build/layout_routed.png`; `make signoff` draws both, and a recorded run's pictures are copied to `runs/` |
 | `make sram-pins` | worst setup slack at ss on each pin group of each SRAM at a back-end stage (`SRAM_PINS_STAGE`, global route by default) |
 | `make clock-wires` | each clock net's wire length per layer on the final database, and the trunks that carry register clock pins |
