@@ -152,7 +152,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 1fe548c (`.ci/run` in a clean clone with an empty HOME, beside release run S) passed with `6 passed, 0 failed` in 12 minutes 36 seconds. Main's flow is that of release 1.1 with the ECO round's trial mode `ECO_ROUTE=kept` added, which no make target sets. Commits after 1fe548c change the run records, the integration notes and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 1fe548c (`.ci/run` in a clean clone with an empty HOME, beside release run S) passed with `6 passed, 0 failed` in 12 minutes 36 seconds. Main's flow differs from release 1.1 by the ECO round's trial mode `ECO_ROUTE=kept`, which no make target sets, and with it the round reads each net's wire and pins before its extraction rather than after; a full round has not been run on main since. Commits after 1fe548c change the run records, the integration notes and this README only.
 
 ## Layout of the repository
 
