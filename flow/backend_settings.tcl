@@ -108,11 +108,6 @@ set eco_max_wire_length 800
 # against. 40% was rejected on run N's database (above).
 set eco_repair_slew_margin 30
 set eco_slew_limit 0.475        ;# ss slew that the round's figures count against, ns
-# Round that keeps guides or wires (ECO_ROUTE, eco_keep.tcl): its repairs
-# see the routed extraction; new nets are estimated from placement.
-set eco_keep_slew_margin 10
-set eco_keep_retries 4          ;# detailed routes again after DRT-1231
-set eco_keep_span 2.0           ;# um around such a pin for nets whose wires go
 
 # ROUTING
 # Capacity kept free on each layer for the detailed router, read by the

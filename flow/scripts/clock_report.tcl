@@ -29,8 +29,10 @@ proc latency {pin} {
 }
 
 # CLOCK PINS BY GROUP
-# Every register but the clock gates, the port registers, and the SRAM
-# clock pins.
+# Every register but the clock gates and the SRAMs, the port registers, and
+# the SRAM clock pins. all_registers also returns the SRAMs' clk0 and clk1,
+# which had put 18 pins more into "all registers" of clk than sign-off's
+# count of registers (5,601 against 5,583 in run S).
 foreach clock [list $core_clock $register_clock] {
   set pins($clock,registers) {}
   set pins($clock,inputs) {}
@@ -39,7 +41,9 @@ foreach clock [list $core_clock $register_clock] {
 }
 
 foreach pin [all_registers -clock_pins] {
-  if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match *dlclkp* [get_property $cell ref_name]]
+      || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     continue
   }
   foreach clock [get_property $pin clocks] {

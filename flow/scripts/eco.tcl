@@ -23,29 +23,8 @@ restrict_to_approved_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # CHECK FIGURES
-# Nets are compared by the shapes of their wire.
-proc net_wire_text {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      set via ""
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getVia] getName]}]
-      }
-      lappend shapes [list [[$shape cget -layer] getName] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort -unique $shapes]
-}
+# Nets are compared by the shapes of their wire (eco_wires.tcl).
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 # Clock nets by type or name. Clock buffer cells also drive data nets
 # (wire and place buffers of the repairs), so the driver is no sign.
@@ -84,8 +63,8 @@ proc slew_classes {threshold} {
   return [join $text ", "]
 }
 
-# Port registers off the mean of all registers of their clock, late arrival
-# at ss. The clock report takes the midpoint of early and late arrival.
+# Port registers off the mean of all registers of their clock, SRAMs and
+# clock gates left out, late arrival at ss. The clock report takes the midpoint of early and late arrival.
 proc port_register_offsets {} {
   global core_clock register_clock
   set port_pins [port_register_clock_pins]
@@ -94,7 +73,9 @@ proc port_register_offsets {} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-      if {![string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set cell [get_cells -of_objects $pin]
+      if {![string match *dlclkp* [get_property $cell ref_name]]
+          && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
       }
@@ -191,14 +172,16 @@ if {$route_diagnostic} {
 }
 
 # ROUTE MODE
-# ECO_ROUTE=full, the default, routes every net again below. "kept" repairs
-# on the routed extraction and keeps the wires of the nets that the repairs
-# leave alone (eco_keep.tcl). No make target sets it: on run Q's database its
-# detailed route stopped on DRT-1231 in each of four trials
-# (runs/2026-12-22-eco-kept-wires.rst).
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full kept}} {
-  error "ECO_ROUTE is full or kept, not $eco_route"
+# ECO_ROUTE=held, the default, repairs on the routed extraction and routes
+# again, in a session of its own, every signal net while the clock nets keep
+# their wires (eco_keep.tcl, eco_held_route.tcl; runs/2026-12-22-eco-held-wires.rst).
+# "full" routes every net again below, clock nets included, as release 1.1
+# did. "kept" routes the changed nets in this session among the kept wires;
+# on run Q's database its detailed route stopped on DRT-1231 in each of four
+# trials (runs/2026-12-22-eco-kept-wires.rst).
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "held"}]
+if {$eco_route ni {full held kept}} {
+  error "ECO_ROUTE is full, held or kept, not $eco_route"
 }
 if {$eco_route ne "full"} {
   source [file join [file dirname [info script]] eco_keep.tcl]
@@ -316,8 +299,10 @@ detailed_route {*}$route_arguments
 # ANTENNAS
 # Diodes and the router again in the same session, on the wires that it has
 # just laid. The repair takes one iteration on detailed routes (GRT-0121).
+# The held route has made its antenna rounds in its own session.
 set round 0
-while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < $antenna_rounds} {
+while {$eco_route ne "held"
+       && [check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < $antenna_rounds} {
   repair_all_antennas 1
   detailed_route {*}$route_arguments
   incr round

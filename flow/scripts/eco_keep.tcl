@@ -1,27 +1,54 @@
 # ECO ROUTE THAT KEEPS WIRES
-# Sourced by eco.tcl at its top level when ECO_ROUTE is "kept",
-# in place of its full route; the default, "full", takes every wire off and
-# routes the whole design again along a new global route.
+# Sourced by eco.tcl at its top level when ECO_ROUTE is "held" or "kept",
+# in place of its full route; "full" takes every wire off and routes the
+# whole design again along a new global route.
 #
-#   kept    Every wire is set aside, the design is routed globally for the
+#   held    Every wire is set aside, the design is routed globally for the
 #           repairs' estimates, and the repairs run on the routed
-#           extraction. Each net that they leave alone gets its wire back,
-#           and only the changed nets are routed again. When the detailed
-#           router stops on a pin without an access point (DRT-1231), the
-#           wires of that pin's net and of every net whose pins span the pin
-#           are taken off as well, and it runs again, up to eco_keep_retries
-#           times.
+#           extraction. Each net that they leave alone gets its wire back.
+#           The patched design goes as DEF to a session of its own
+#           (eco_held_route.tcl), in which every kept wire is special
+#           wiring that the routers treat as fixed, and only the changed
+#           nets are routed. Their wires, and any diodes, are copied back
+#           into this session's database, shape for shape.
+#   kept    As held up to the wires' return, then the detailed router of
+#           this session routes the changed nets among the kept wires. When
+#           it stops on a pin without an access point (DRT-1231), the wires
+#           of that pin's net and of every net whose pins span the pin are
+#           taken off as well, and it runs again, up to eco_keep_retries
+#           times. On run Q's database it never finished
+#           (runs/2026-12-22-eco-kept-wires.rst).
 #
-# The kept wires must be the router's
-# own: in-session extraction writes each wire again as connected paths, which
-# the router misreads (DRT-1010), so "kept" wants ECO_SPEF_DIR, the SPEF
-# files of a separate extraction of the same database.
+# The repairs read the SPEF files of ECO_SPEF_DIR when given, else those of
+# the round's own extraction before its edits (spef/7_eco_before). For
+# "kept" they must come from a separate extraction: in-session extraction
+# writes each wire again as connected paths, which the router misreads
+# (DRT-1010). "held" gives the router no kept wire to read.
 
-if {![info exists ::env(ECO_SPEF_DIR)]} {
+# Round settings. The repairs see the routed extraction, and new nets are
+# estimated from their global routes.
+set eco_keep_slew_margin 10     ;# kept: design repair's slew margin, %
+set eco_held_slew_margin 20     ;# held: design repair's slew margin, %
+set eco_keep_retries 4          ;# kept: detailed routes again after DRT-1231
+set eco_keep_span 2.0           ;# kept: um around such a pin for nets whose wires go
+set eco_held_halo 0.2           ;# held: um around a changed cell's pin for wires routed again
+set eco_held_wires clock        ;# held: wires that the route session holds, all or clock
+
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  set keep_spef_dir $::env(ECO_SPEF_DIR)
+} elseif {$eco_route eq "held"} {
+  set keep_spef_dir $backend_dir/spef/7_eco_before
+} else {
   error "ECO_ROUTE=$eco_route needs ECO_SPEF_DIR, the SPEF files of a separate extraction"
 }
-set keep_spef_dir $::env(ECO_SPEF_DIR)
-set keep_slew_margin [expr {[info exists ::env(ECO_KEEP_SLEW_MARGIN)] ? $::env(ECO_KEEP_SLEW_MARGIN) : $eco_keep_slew_margin}]
+if {$eco_route eq "held"} {
+  set keep_slew_margin $eco_held_slew_margin
+} else {
+  set keep_slew_margin $eco_keep_slew_margin
+}
+if {[info exists ::env(ECO_KEEP_SLEW_MARGIN)]} {
+  set keep_slew_margin $::env(ECO_KEEP_SLEW_MARGIN)
+}
 
 # WIRES SET ASIDE
 # Every wire is detached from its net and kept, so that the global router
@@ -51,6 +78,34 @@ estimate_parasitics -global_routing
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $keep_spef_dir/$corner.spef
 }
+
+# CLOCK NETS KEPT
+# A resized cell changes every net at its pins. In the held round no cell
+# may become a register, clock gate, latch or clock buffer of another size,
+# so that the registers and the tree keep their cells, no clock net changes
+# and every clock wire stays as routed. They are barred as targets
+# (set_dont_use) rather than made dont_touch, since repair_design stopped
+# on a dont_touch register's scan pin (RSZ-3006, trial of run S's
+# database). ECO_CLOCK_CELLS=free leaves them to the repairs.
+set clock_cells_fixed [expr {$eco_route eq "held"
+  && !([info exists ::env(ECO_CLOCK_CELLS)] && $::env(ECO_CLOCK_CELLS) eq "free")}]
+set clock_cell_patterns {
+  sky130_fd_sc_hd__df* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdl* sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv*
+  sky130_fd_sc_hd__clkdlybuf*
+}
+set clock_lib_cells {}
+if {$clock_cells_fixed} {
+  foreach pattern $clock_cell_patterns {
+    set found [get_lib_cells -quiet */$pattern]
+    if {[llength $found] == 0} {
+      error "keep: no library cell matches $pattern"
+    }
+    lappend clock_lib_cells {*}$found
+  }
+  set_dont_use $clock_lib_cells
+  puts "keep: [llength $clock_lib_cells] register, latch, clock gate and clock buffer library cells barred from the repairs"
+}
 repair_timing -setup -setup_margin $eco_sizing_margin -sequence sizeup,swap
 puts [format "keep: extracted parasitics, sized: setup %.3f ns at %s, hold %.3f ns at %s" \
   [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
@@ -59,6 +114,11 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts [format "keep: extracted parasitics, repaired: setup %.3f ns at %s, hold %.3f ns at %s" \
   [slack_ns $slow_corner max] $slow_corner [slack_ns $fast_corner min] $fast_corner]
+# The bar is lifted, and the cells outside the approved subset barred again.
+if {$clock_cells_fixed} {
+  unset_dont_use $clock_lib_cells
+  restrict_to_approved_cells
+}
 
 # LEGALIZE
 # As in the full round: unchanged cells are locked, and each gets its own
@@ -135,6 +195,285 @@ foreach entry $detached {
   }
 }
 puts "keep: $restored wires put back, $cleared taken off"
+
+if {$eco_route eq "held"} {
+
+# HELD WIRES
+# eco_held_wires (ECO_HELD_WIRES) says which wires the route session holds:
+# "all" the wires of every net that the repairs left alone, "clock" those of
+# the clock nets alone, every signal net being routed again. Holding all
+# left about 500 markers between changed and held nets after the router's
+# 64 passes, on run S's database.
+set held_wires [expr {[info exists ::env(ECO_HELD_WIRES)] ? $::env(ECO_HELD_WIRES) : $eco_held_wires}]
+if {$held_wires ni {all clock}} {
+  error "ECO_HELD_WIRES is all or clock, not $held_wires"
+}
+if {$held_wires eq "clock"} {
+  set released 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![is_clock_net $net]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend changed_nets $net
+      incr cleared
+      incr released
+    }
+  }
+  puts "keep: $released wires of signal nets taken off, to be routed again"
+}
+
+# WIRES ON CHANGED PINS
+# A held wire on li1 or met1, or a via down to them, on a pin of a new,
+# resized or moved cell would short it or bar its access. Each net with such
+# a shape within eco_held_halo um of such a pin is routed again with the
+# changed nets.
+set dbu [$block getDefUnits]
+if {[info exists ::env(ECO_HELD_HALO)]} {
+  set eco_held_halo $::env(ECO_HELD_HALO)
+}
+set halo [expr {int($eco_held_halo * $dbu)}]
+set bin_size [expr {10 * $dbu}]
+dict for {name flag} $changed_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $outline x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+        lappend cell_bins($bx,$by) $outline
+      }
+    }
+  }
+}
+set low_layers {li1 met1}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $paths begin [$net getWire]
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      set layer [[$shape cget -layer] getName]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      }
+      if {$layer ni $low_layers} {
+        continue
+      }
+      for {set bx [expr {[$box xMin] / $bin_size}]} {!$hit && $bx <= [$box xMax] / $bin_size} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin_size}]} {!$hit && $by <= [$box yMax] / $bin_size} {incr by} {
+          if {![info exists cell_bins($bx,$by)]} {
+            continue
+          }
+          foreach outline $cell_bins($bx,$by) {
+            lassign $outline x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    lappend crossing $net
+  }
+}
+array unset cell_bins
+set crossing_clock 0
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+  lappend changed_nets $net
+  incr cleared
+  if {[is_clock_net $net]} {
+    incr crossing_clock
+  }
+}
+puts "keep: [llength $crossing] more nets with a wire on a pin of a changed cell routed again, $crossing_clock of them clock nets"
+
+# HELD ROUTE
+# The patched design, fillers out, goes as DEF to a session of its own with
+# the names of the changed nets, at the detailed router's thread count.
+set held_def $backend_dir/7_eco_held.def
+set held_nets $backend_dir/7_eco_held_nets.txt
+set held_result $backend_dir/7_eco_held_route.tcl
+file delete -force $held_result
+write_def $held_def
+set channel [open $held_nets w]
+foreach net $changed_nets {
+  puts $channel [$net getName]
+}
+close $channel
+set held_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : [thread_count]}]
+set held_log $backend_dir/logs/7_eco_held_route.log
+file mkdir [file dirname $held_log]
+puts "keep: routing the changed nets in a session of their own, log $held_log"
+set failed [catch {
+  exec env ECO_HELD_DEF=$held_def ECO_HELD_NETS=$held_nets ECO_HELD_RESULT=$held_result \
+    DETAILED_ROUTE_THREADS=$held_threads BACKEND_THREADS=$held_threads \
+    [info nameofexecutable] -no_init -no_splash -threads $held_threads -exit \
+    [file join [file dirname [info script]] eco_held_route.tcl] > $held_log 2>@1
+} message]
+if {$failed || ![file exists $held_result]} {
+  error "keep: the held route session failed ($message); see $held_log"
+}
+
+# WIRES AND CELLS BACK
+# Diodes first, placed and connected as in the route session, then each
+# changed net's wire, code for code. Each copied wire must have the shapes
+# that it had there.
+set tech [[ord::get_db] getTech]
+set channel [open $held_result r]
+set records [split [string trim [read $channel]] \n]
+close $channel
+set summary ""
+set copied 0
+set released_count 0
+set released_clock 0
+set new_cells 0
+foreach record $records {
+  switch -- [lindex $record 0] {
+    cell {
+      lassign $record - name master_name x y orient connections
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "keep: no master $master_name for new cell $name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach {pin net_name} $connections {
+        [$inst findITerm $pin] connect [$block findNet $net_name]
+      }
+      incr new_cells
+    }
+    release {
+      set net [$block findNet [lindex $record 1]]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "keep: released net [lindex $record 1] is missing or has no wire"
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend changed_nets $net
+      incr released_count
+      if {[is_clock_net $net]} {
+        incr released_clock
+      }
+    }
+    wire {
+      lassign $record - name ops shapes
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "keep: changed net $name is missing or already wired"
+      }
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      set ids [dict create]
+      set count [llength $ops]
+      for {set k 0} {$k < $count} {incr k} {
+        set op [lindex $ops $k]
+        set fields [lrange $op 1 end]
+        switch -- [lindex $op 0] {
+          PATH {
+            lassign $fields layer type
+            set layer [$tech findLayer $layer]
+            set next [lindex $ops [expr {$k + 1}]]
+            if {[lindex $next 0] eq "RULE"} {
+              set ndr [$block findNonDefaultRule [lindex $next 1]]
+              if {$ndr eq "NULL"} {
+                set ndr [$tech findNonDefaultRule [lindex $next 1]]
+              }
+              set rule [$ndr getLayerRule $layer]
+              $encoder newPath $layer $type $rule
+              incr k
+            } else {
+              $encoder newPath $layer $type
+            }
+          }
+          JUNCTION {
+            lassign $fields junction type
+            $encoder newPath [dict get $ids $junction] $type
+          }
+          SHORT {
+            lassign $fields junction layer type
+            $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
+          }
+          POINT {
+            lassign $fields id x y
+            dict set ids $id [$encoder addPoint $x $y]
+          }
+          POINT_EXT {
+            lassign $fields id x y ext
+            dict set ids $id [$encoder addPoint $x $y $ext]
+          }
+          VIA {
+            lassign $fields id via
+            dict set ids $id [$encoder addVia [$block findVia $via]]
+          }
+          TECH_VIA {
+            lassign $fields id via
+            dict set ids $id [$encoder addTechVia [$tech findVia $via]]
+          }
+          RECT {
+            $encoder addRect {*}$fields
+          }
+          ITERM {
+            lassign $fields inst_name pin
+            $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+          }
+          BTERM {
+            $encoder addBTerm [$block findBTerm [lindex $fields 0]]
+          }
+          default {
+            error "keep: net $name has wire code [lindex $op 0], which the round does not copy"
+          }
+        }
+      }
+      $encoder end
+      if {[net_wire_text $net] ne $shapes} {
+        error "keep: the wire of $name differs from the route session's"
+      }
+      incr copied
+    }
+    summary {
+      set summary [lrange $record 1 end]
+    }
+    default {
+      error "keep: unread line in $held_result: [string range $record 0 80]"
+    }
+  }
+}
+if {$summary eq ""} {
+  error "keep: $held_result has no summary"
+}
+lassign $summary held_count held_clock routed_count cell_count markers antennas
+if {$copied != $routed_count || $new_cells != $cell_count} {
+  error "keep: copied $copied wires and $new_cells cells, the route session wrote $routed_count and $cell_count"
+}
+puts "keep: $copied wires of changed nets and $new_cells new cells copied; $released_count held nets released in the route session ($released_clock clock nets); $held_count wires held, $markers DRC markers, $antennas antenna violations in the route session"
+check_placement
+global_connect
+set drc_report $backend_dir/reports/7_eco_drc.rpt
+
+} else {
 
 # PIN ACCESS
 # With the wires of their neighbours kept, pins on changed nets had no
@@ -262,3 +601,4 @@ while 1 {
   incr attempt
 }
 puts "keep: detailed route finished after [expr {$attempt + 1}] attempts, $cleared wires taken off in all"
+}

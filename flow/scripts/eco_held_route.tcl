@@ -1,0 +1,297 @@
+# ECO ROUTE OF THE CHANGED NETS, EVERY OTHER WIRE HELD
+# A session of its own, started by eco_keep.tcl when ECO_ROUTE is "held".
+# It reads the patched design as DEF, written by the round after its
+# repairs: every net that the repairs left alone carries its routed wire,
+# and the changed nets carry none. Each held wire becomes the special
+# wiring of its net, which the global and detailed routers treat as fixed
+# shapes of that net and do not route. Only the changed nets are routed, and
+# antenna repair places its diodes with every other cell fixed. The changed
+# nets' wires and the new diodes are written as a Tcl file, which the round
+# applies to its own database.
+#
+# The sign-off tool's notes on closing (ECOs) report that such a session
+# crashes when it starts from the .odb; the DEF also keeps the round's own
+# database out of it.
+
+source [file dirname [info script]]/../backend_settings.tcl
+source [file dirname [info script]]/eco_wires.tcl
+
+if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+}
+set held_def $::env(ECO_HELD_DEF)
+set held_nets_file $::env(ECO_HELD_NETS)
+set held_result $::env(ECO_HELD_RESULT)
+set eco_held_release_rounds 2   ;# router passes again with the held nets in the way released
+set eco_held_first_iterations 16 ;# detailed router's passes before the first release
+
+foreach lef [concat [list $tech_lef $cell_lef] $sram_antenna_lefs] {
+  read_lef $lef
+}
+read_def $held_def
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# CHANGED NETS
+set channel [open $held_nets_file r]
+set changed_names [split [string trim [read $channel]] \n]
+close $channel
+set changed {}
+foreach name $changed_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held route: changed net $name is not in the DEF"
+  }
+  if {[$net getWire] ne "NULL"} {
+    error "held route: changed net $name still has a wire"
+  }
+  dict set changed $name $net
+}
+
+# HELD WIRES
+# Each shape of a held wire, segment or via, becomes a special box of its
+# net, and the net becomes special.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set held 0
+set held_clock 0
+set held_boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set point [$shape cget -point]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr held_boxes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    incr held_clock
+  }
+}
+puts "held route: $held wires held as special wiring ($held_clock clock nets, $held_boxes shapes), [dict size $changed] nets to route"
+
+# ROUTE
+foreach layer [array names route_adjustment] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
+
+# Cells placed before this session stay where they are while diodes go in.
+proc repair_antennas_in_place {iterations} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend moved [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  repair_all_antennas $iterations
+  foreach entry $moved {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+set insts_before {}
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] 1
+}
+# check_placement is left to the round: here it fails on every cell under
+# held wiring (DPL-0010, blocked layers), which is special wiring only in
+# this session.
+repair_antennas_in_place 0
+
+# ECO_HELD_ITERATIONS caps the detailed router's passes, for a look at its
+# markers; the round never sets it.
+if {[info exists ::env(ECO_HELD_ITERATIONS)]} {
+  set detailed_route_iterations $::env(ECO_HELD_ITERATIONS)
+}
+set drc_report $backend_dir/reports/7_eco_drc.rpt
+set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
+# The first route stops after eco_held_first_iterations passes: with the
+# clock wires held on run S's database its markers stood between 28 and 57
+# from the 13th pass to the 55th, where it was stopped, and the held nets
+# in the way are released below instead.
+set first_iterations [expr {min($eco_held_first_iterations, $detailed_route_iterations)}]
+detailed_route -output_drc $drc_report -droute_end_iter $first_iterations -verbose 1
+set round 0
+while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < $antenna_rounds} {
+  repair_antennas_in_place 1
+  detailed_route {*}$route_arguments
+  incr round
+}
+
+# HELD WIRES IN THE WAY
+# Where the router's markers name a held net, that net is released: its
+# special wiring goes, it becomes an ordinary net again, and it is routed
+# globally and in detail with the rest, up to eco_held_release_rounds times.
+# A pin of each is reconnected inside the incremental global route, so that
+# the router takes the net as changed.
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all -line {^\s*violation type:} [exec cat $report]]
+}
+set released {}
+set released_clock 0
+set release_round 0
+while {[marker_count $drc_report] > 0 && $release_round < $eco_held_release_rounds} {
+  set in_way {}
+  foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $drc_report]] {
+    foreach source $names {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set in_way [$net getName] $net
+      }
+    }
+  }
+  puts "held route: [marker_count $drc_report] markers, [dict size $in_way] held nets named in them"
+  if {[dict size $in_way] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name net} $in_way {
+    $net destroySWires
+    $net clearSpecial
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set changed $name $net
+    lappend released $name
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
+      incr released_clock
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_arguments
+  incr release_round
+}
+puts "held route: [llength $released] held nets released in $release_round rounds"
+
+# RESULT
+# New cells with their connections, then each changed net's wire as the
+# decoder reads it: PATH, JUNCTION, SHORT, POINT, POINT_EXT, VIA, TECH_VIA,
+# RECT, ITERM, BTERM and RULE. Any other code stops the session.
+set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+set channel [open $held_result.part w]
+foreach name $released {
+  puts $channel [list release $name]
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $insts_before [$inst getName]]} {
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  set location [$inst getLocation]
+  puts $channel [list cell [$inst getName] [[$inst getMaster] getName] \
+    [lindex $location 0] [lindex $location 1] [$inst getOrient] $connections]
+  incr new_cells
+}
+set decoder [odb::dbWireDecoder]
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $changed $name]} {
+    if {[$net getWire] ne "NULL"} {
+      error "held route: net $name, not a changed net, has a wire"
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "held route: changed net $name has no wire"
+    }
+    continue
+  }
+  set ops {}
+  $decoder begin $wire
+  while 1 {
+    set code [lindex $opcodes [$decoder next]]
+    set id [$decoder getJunctionId]
+    switch -- $code {
+      PATH {
+        lappend ops [list PATH [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      JUNCTION {
+        lappend ops [list JUNCTION [$decoder getJunctionValue] [$decoder getWireType]]
+      }
+      SHORT {
+        lappend ops [list SHORT [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      POINT {
+        lappend ops [list POINT $id {*}[$decoder getPoint]]
+      }
+      POINT_EXT {
+        lappend ops [list POINT_EXT $id {*}[$decoder getPoint_ext]]
+      }
+      VIA {
+        lappend ops [list VIA $id [[$decoder getVia] getName]]
+      }
+      TECH_VIA {
+        lappend ops [list TECH_VIA $id [[$decoder getTechVia] getName]]
+      }
+      RECT {
+        lappend ops [list RECT {*}[$decoder getRect]]
+      }
+      ITERM {
+        set iterm [$decoder getITerm]
+        lappend ops [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      BTERM {
+        lappend ops [list BTERM [[$decoder getBTerm] getName]]
+      }
+      RULE {
+        lappend ops [list RULE [[[$decoder getRule] getNonDefaultRule] getName]]
+      }
+      END_DECODE {
+        break
+      }
+      default {
+        error "held route: net $name has wire code $code, which the round does not copy"
+      }
+    }
+  }
+  puts $channel [list wire $name $ops [net_wire_text $net]]
+  incr wired
+}
+set markers [marker_count $drc_report]
+set antennas [check_antennas]
+puts $channel [list summary [expr {$held - [llength $released]}] [expr {$held_clock - $released_clock}] $wired $new_cells $markers $antennas]
+close $channel
+file rename -force $held_result.part $held_result
+puts "held route: $wired changed nets routed, $new_cells new cells, $markers DRC markers, $antennas antenna violations"
