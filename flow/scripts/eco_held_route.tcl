@@ -22,8 +22,8 @@ if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
 set held_def $::env(ECO_HELD_DEF)
 set held_nets_file $::env(ECO_HELD_NETS)
 set held_result $::env(ECO_HELD_RESULT)
-set eco_held_release_rounds 2   ;# router passes again with the held nets in the way released
-set eco_held_first_iterations 16 ;# detailed router's passes before the first release
+set eco_held_route_iterations 16 ;# detailed router's passes in each route of the session
+set eco_held_rounds 4           ;# routes again after releasing held nets in the way or adding diodes
 
 foreach lef [concat [list $tech_lef $cell_lef] $sram_antenna_lefs] {
   read_lef $lef
@@ -126,72 +126,79 @@ if {[info exists ::env(ECO_HELD_ITERATIONS)]} {
   set detailed_route_iterations $::env(ECO_HELD_ITERATIONS)
 }
 set drc_report $backend_dir/reports/7_eco_drc.rpt
-set route_arguments [list -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1]
-# The first route stops after eco_held_first_iterations passes: with the
-# clock wires held on run S's database its markers stood between 28 and 57
-# from the 13th pass to the 55th, where it was stopped, and the held nets
-# in the way are released below instead.
-set first_iterations [expr {min($eco_held_first_iterations, $detailed_route_iterations)}]
-detailed_route -output_drc $drc_report -droute_end_iter $first_iterations -verbose 1
-set round 0
-while {[check_antennas -report_file $backend_dir/reports/7_eco_antennas.rpt] > 0 && $round < $antenna_rounds} {
-  repair_antennas_in_place 1
-  detailed_route {*}$route_arguments
-  incr round
-}
+set antenna_report $backend_dir/reports/7_eco_antennas.rpt
 
 # HELD WIRES IN THE WAY
-# Where the router's markers name a held net, that net is released: its
-# special wiring goes, it becomes an ordinary net again, and it is routed
-# globally and in detail with the rest, up to eco_held_release_rounds times.
-# A pin of each is reconnected inside the incremental global route, so that
-# the router takes the net as changed.
+# Each route stops after eco_held_route_iterations passes. With the clock
+# wires held on run S's database the first route's markers stood between 28
+# and 57 from the 13th pass to the 55th, where it was stopped, and the
+# router's stubborn-tile passes there took 25 minutes each. Where the
+# markers name a held net, that net is released instead: its special wiring
+# goes, it becomes an ordinary net again, and it is routed with the rest.
+# A pin of each is reconnected inside an incremental global route, so that
+# the global router takes the net as changed. Antennas left get diodes as in
+# the flow's other rounds, and the router runs again, up to
+# eco_held_rounds times.
 proc marker_count {report} {
   if {![file exists $report]} {
     return 0
   }
   return [regexp -all -line {^\s*violation type:} [exec cat $report]]
 }
+set route_iterations [expr {min($eco_held_route_iterations, $detailed_route_iterations)}]
+set route_arguments [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
+file delete -force $drc_report
+detailed_route {*}$route_arguments
 set released {}
 set released_clock 0
-set release_round 0
-while {[marker_count $drc_report] > 0 && $release_round < $eco_held_release_rounds} {
-  set in_way {}
-  foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $drc_report]] {
-    foreach source $names {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set in_way [$net getName] $net
-      }
-    }
-  }
-  puts "held route: [marker_count $drc_report] markers, [dict size $in_way] held nets named in them"
-  if {[dict size $in_way] == 0} {
+set round 0
+while {$round < $eco_held_rounds} {
+  set markers [marker_count $drc_report]
+  set antennas [check_antennas -report_file $antenna_report]
+  if {$markers == 0 && $antennas == 0} {
     break
   }
-  global_route -start_incremental
-  dict for {name net} $in_way {
-    $net destroySWires
-    $net clearSpecial
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    dict set changed $name $net
-    lappend released $name
-    if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
-      incr released_clock
+  set in_way {}
+  if {[file exists $drc_report]} {
+    foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $drc_report]] {
+      foreach source $names {
+        if {![string match net:* $source]} {
+          continue
+        }
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set in_way [$net getName] $net
+        }
+      }
     }
   }
-  global_route -end_incremental -allow_congestion
+  puts "held route: round $round, $markers markers naming [dict size $in_way] held nets, $antennas antenna violations"
+  if {[dict size $in_way] > 0} {
+    global_route -start_incremental
+    dict for {name net} $in_way {
+      $net destroySWires
+      $net clearSpecial
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict set changed $name $net
+      lappend released $name
+      if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
+        incr released_clock
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  if {$antennas > 0} {
+    repair_antennas_in_place 1
+  }
+  file delete -force $drc_report
   detailed_route {*}$route_arguments
-  incr release_round
+  incr round
 }
-puts "held route: [llength $released] held nets released in $release_round rounds"
+puts "held route: [llength $released] held nets released in $round rounds"
 
 # RESULT
 # New cells with their connections, then each changed net's wire as the
