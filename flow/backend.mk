@@ -96,7 +96,7 @@ $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds &: $(BACKEND_DIR)/6_final.
 # fill and GDS again. With nothing to repair the database passes unchanged.
 # ECO_SPEF_DIR names sign-off's parasitics when a sign-off run has left them.
 $(BACKEND_DIR)/7_eco.md5: $(BACKEND_DIR)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_keep.tcl \
-  $(BACKEND_SCRIPTS)/eco_held_route.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
+  $(BACKEND_SCRIPTS)/eco_held_route.tcl $(BACKEND_SCRIPTS)/eco_held_key.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
 	$(backend_stamp)
 $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
 	$(call backend_run,DETAILED_ROUTE_THREADS=$(DETAILED_ROUTE_THREADS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))),eco.tcl,7_eco_route)

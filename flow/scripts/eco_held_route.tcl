@@ -22,6 +22,8 @@ if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
 set held_def $::env(ECO_HELD_DEF)
 set held_nets_file $::env(ECO_HELD_NETS)
 set held_result $::env(ECO_HELD_RESULT)
+source [file dirname [info script]]/eco_held_key.tcl
+set held_key [eco_held_key $held_def $held_nets]
 set eco_held_route_iterations 16 ;# detailed router's passes in each route of the session
 set eco_held_rounds 4           ;# routes again after releasing held nets in the way or adding diodes
 
@@ -135,8 +137,11 @@ set antenna_report $backend_dir/reports/7_eco_antennas.rpt
 # router's stubborn-tile passes there took 25 minutes each. Where the
 # markers name a held net, that net is released instead: its special wiring
 # goes, it becomes an ordinary net again, and it is routed with the rest.
-# A pin of each is reconnected inside an incremental global route, so that
-# the global router takes the net as changed. Antennas left get diodes as in
+# The global router routes only nets without a wire, so a global route
+# then routes the released nets alone. Reconnecting a pin of each inside an
+# incremental global route crashed the router instead (signal 11 in
+# grt::GlobalRouter::addDirtyNet from odb::dbITerm::disconnect), since it
+# holds no special net. Antennas left get diodes as in
 # the flow's other rounds, and the router runs again, up to
 # eco_held_rounds times.
 proc marker_count {report} {
@@ -174,22 +179,16 @@ while {$round < $eco_held_rounds} {
   }
   puts "held route: round $round, $markers markers naming [dict size $in_way] held nets, $antennas antenna violations"
   if {[dict size $in_way] > 0} {
-    global_route -start_incremental
     dict for {name net} $in_way {
       $net destroySWires
       $net clearSpecial
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
       dict set changed $name $net
       lappend released $name
       if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
         incr released_clock
       }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
   }
   if {$antennas > 0} {
     repair_antennas_in_place 1
@@ -206,6 +205,7 @@ puts "held route: [llength $released] held nets released in $round rounds"
 # RECT, ITERM, BTERM and RULE. Any other code stops the session.
 set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
 set channel [open $held_result.part w]
+puts $channel [list key $held_key]
 foreach name $released {
   puts $channel [list release $name]
 }

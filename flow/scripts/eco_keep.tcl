@@ -315,7 +315,6 @@ puts "keep: [llength $crossing] more nets with a wire on a pin of a changed cell
 set held_def $backend_dir/7_eco_held.def
 set held_nets $backend_dir/7_eco_held_nets.txt
 set held_result $backend_dir/7_eco_held_route.tcl
-file delete -force $held_result
 write_def $held_def
 set channel [open $held_nets w]
 foreach net $changed_nets {
@@ -325,6 +324,27 @@ close $channel
 set held_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : [thread_count]}]
 set held_log $backend_dir/logs/7_eco_held_route.log
 file mkdir [file dirname $held_log]
+source [file join [file dirname [info script]] eco_held_key.tcl]
+set env_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : ""}]
+set ::env(DETAILED_ROUTE_THREADS) $held_threads
+set held_key [eco_held_key $held_def $held_nets]
+if {$env_threads eq ""} {
+  unset ::env(DETAILED_ROUTE_THREADS)
+}
+set result_key ""
+if {[file exists $held_result]} {
+  set channel [open $held_result r]
+  set first [gets $channel]
+  close $channel
+  if {[lindex $first 0] eq "key"} {
+    set result_key [lindex $first 1]
+  }
+}
+if {$result_key eq $held_key} {
+  puts "keep: the route session's result for these inputs is there already (key $held_key), taken as it is"
+  set failed 0
+} else {
+file delete -force $held_result
 puts "keep: routing the changed nets in a session of their own, log $held_log"
 set failed [catch {
   exec env ECO_HELD_DEF=$held_def ECO_HELD_NETS=$held_nets ECO_HELD_RESULT=$held_result \
@@ -332,6 +352,7 @@ set failed [catch {
     [info nameofexecutable] -no_init -no_splash -threads $held_threads -exit \
     [file join [file dirname [info script]] eco_held_route.tcl] > $held_log 2>@1
 } message]
+}
 if {$failed || ![file exists $held_result]} {
   error "keep: the held route session failed ($message); see $held_log"
 }
@@ -351,6 +372,11 @@ set released_clock 0
 set new_cells 0
 foreach record $records {
   switch -- [lindex $record 0] {
+    key {
+      if {[lindex $record 1] ne $held_key} {
+        error "keep: the route session's result has key [lindex $record 1], not $held_key"
+      }
+    }
     cell {
       lassign $record - name master_name x y orient connections
       set master [[ord::get_db] findMaster $master_name]
