@@ -3,7 +3,7 @@ ECO round holding the wires it does not change: trials on run S
 
 Run S, release 1.1, routes every signal net again in its ECO round: 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets (runs/2026-12-22-release-1.1.rst). The trials of runs O and Q kept the wires of untouched nets in the round's own session, and the detailed router stopped each time with DRT-1231 on a reset pin of an untouched register (runs/2026-12-22-eco-kept-wires.rst). The trials below take another way. The round writes its patched design as DEF and starts a session of its own from it. In that session every wire to keep becomes the special wiring of its net, which the global and detailed routers treat as fixed shapes and do not route. Only the other nets are routed there. Their wires, and the session's diodes, are then copied back into the round's database, code for code, and each copied wire is compared shape for shape with the one the session made.
 
-All trials start from run S's filled database (``6_final.odb`` of eb4ccc0, in the release clone) with the round's own extraction before its edits, as ``make`` runs it. They ran outside the flow, two or three beside one another at 6 or 8 threads. The mode is ``ECO_ROUTE=held`` (``flow/scripts/eco_keep.tcl``, ``flow/scripts/eco_held_route.tcl``).
+All trials start from run S's filled database (``6_final.odb`` of eb4ccc0, in the release clone) with the round's own extraction before its edits, as ``make`` runs it. Trials 1 to 6 ran outside the flow, two or three beside one another at 6 or 8 threads; run T is ``make signoff`` on main. The mode is ``ECO_ROUTE=held`` (``flow/scripts/eco_keep.tcl``, ``flow/scripts/eco_held_route.tcl``), the round's default from d1bc842.
 
 Repairs
 -------
@@ -62,14 +62,9 @@ Routing
      - 47,331 nets
      - stopped in its second pass when trial 6 took its place.
 
-Holding every unchanged wire leaves the router a few hundred markers between the new routes and the held wires that it cannot move; holding the clock wires alone leaves about 30. No trial up to 5 ended with a clean route, so none of them reached the copy back.
+Holding every unchanged wire leaves the router a few hundred markers between the new routes and the held wires that it cannot move; holding the clock wires alone leaves about 30. Trial 4's sequence of markers was the same, pass for pass, at 8 threads as at 14 in run T below. Trial 6 (as 4, at 6 threads) was stopped in its third pass, when run T took its place. No trial up to 6 ended with a clean route, so none of them reached the copy back.
 
-Trial 6
--------
+Run T
+-----
 
-TRIAL6
-
-What follows
-------------
-
-TRIALNEXT
+RUNT

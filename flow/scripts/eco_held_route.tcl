@@ -23,7 +23,7 @@ set held_def $::env(ECO_HELD_DEF)
 set held_nets_file $::env(ECO_HELD_NETS)
 set held_result $::env(ECO_HELD_RESULT)
 source [file dirname [info script]]/eco_held_key.tcl
-set held_key [eco_held_key $held_def $held_nets]
+set held_key [eco_held_key $held_def $held_nets_file]
 set eco_held_route_iterations 16 ;# detailed router's passes in each route of the session
 set eco_held_rounds 4           ;# routes again after releasing held nets in the way or adding diodes
 
