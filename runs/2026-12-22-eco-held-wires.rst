@@ -62,9 +62,38 @@ Routing
      - 47,331 nets
      - stopped in its second pass when trial 6 took its place.
 
-Holding every unchanged wire leaves the router a few hundred markers between the new routes and the held wires that it cannot move; holding the clock wires alone leaves about 30. Trial 4's sequence of markers was the same, pass for pass, at 8 threads as at 14 in run T below. Trial 6 (as 4, at 6 threads) was stopped in its third pass, when run T took its place. No trial up to 6 ended with a clean route, so none of them reached the copy back.
+Holding every unchanged wire leaves the router a few hundred markers between the new routes and the held wires that it cannot move; holding the clock wires alone leaves about 30. Trial 4's sequence of markers was the same, pass for pass, at 8 threads as at 14 in run T below. Trial 6 (as 4, at 6 threads) stopped at its start once with ``STA-0341 incomplete command at end of file``, read while the round's script was being edited; run again, it was stopped in its third pass, when run T took its place. No trial up to 6 ended with a clean route, so none of them reached the copy back.
 
 Run T
 -----
 
-RUNT
+Run T is ``make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`` on main (553251a, then f7277ac and 99129b7 for the route session alone), with ``ECO_ROUTE=held`` as the round's default. Its build folder started as a copy of run S's, so every stage up to ``6_final`` was taken as it stood, since their inputs' content had not changed; the ECO round was the first stage to run.
+
+The round's repairs and the wires it handed to the route session were those of trials 4 to 6: 554 cells new or resized, 0 clock nets changed by the repairs, 45,951 signal wires taken off, 37 clock nets released around changed pins, 1,546 clock wires held. In the route session, at 14 threads, the first route stopped after its 16 passes (eco_held_route_iterations) with the same markers as trial 4, pass for pass:
+
+::
+
+   44154, 29778, 28824, 3704, 605, 261, 166, 115, 78, 71, 70, 70, 34, 33, 33, 33, 33
+   [INFO DRT-0199]   Number of violations = 33.
+   Viol/Layer        met1
+   Metal Spacing       33
+   held route: round 0, 33 markers naming 14 held nets, 80 antenna violations
+
+In the first form of run T (553251a) the first route ran to its 16 passes as well, and the antenna round after it started the router again with the full 64 passes; it was stopped there, and from f7277ac the antenna rounds and the releases share the capped routes. The 33 markers are met1 spacing between routed signal nets and 14 held clock nets. The round then releases those nets (their special wiring destroyed, the net made ordinary again) and routes them with the rest. Two forms were run:
+
+- Reconnecting one pin of each released net inside ``global_route -start_incremental`` and ``-end_incremental`` crashed the global router, which holds no entry for a special net:
+
+  ::
+
+     Signal 11 received
+      2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+      3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+
+- A plain global route after the release routed the 14 nets alone (``GRT-0014 Routed nets: 14``, ``Found 0 clock nets``), and the detailed router refused one of them:
+
+  ::
+
+     [WARNING DRT-0215] Pin g_port\[2\].u_buffer_manager.g_channel\[1\].u_frame_list.head_closed$_DFF_PN1_/CLK not covered by guide.
+     [ERROR DRT-0218] Guide is not connected to design for net clknet_leaf_202_clk_regs
+
+So the round never reached its copy back, the shape check of the copied wires, or any figure after routing, and run T went no further than the ECO stage: its sign-off step ran on no final database and read ``SIGNOFF FAIL``, which decides nothing about the layout. Run T's signoff.csv was not kept.

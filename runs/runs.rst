@@ -536,3 +536,23 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0
      - 498,647
      - 2026-12-22-release-1.1.rst
+   * - ECO round holding wires in a route session of its own, trials 1 to 6 on run S's database (every unchanged wire held: 331 to 614 markers left; clock wires alone: 28 to 57)
+     - d1bc842 and the edits before it
+     - ECO round, detailed route in the route session
+     - +0.077 (extraction and estimates, before routing)
+     - -
+     - +0.101
+     - -
+     - 28 to 614 markers when stopped
+     - -
+     - 2026-12-22-eco-held-wires.rst
+   * - run T, ``make signoff`` on main with the held ECO round, stages up to 6_final taken from run S (33 met1 markers against 14 held clock nets after 16 passes; releasing them stopped with DRT-0218; no final database)
+     - 553251a, f7277ac, 99129b7
+     - ECO round, route session
+     - +0.077 (extraction and estimates, before routing)
+     - -
+     - +0.101
+     - -
+     - 33 markers
+     - -
+     - 2026-12-22-eco-held-wires.rst
