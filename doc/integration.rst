@@ -113,7 +113,7 @@ The block was judged with its supplies fed at the 152 strap ends (the ``power.so
 Clocks
 ------
 
-``clk`` (75 MHz, pin on the south edge) and ``reg_clk`` (25 MHz, pin on the north edge) each have their own tree inside the block, and are asynchronous to each other in functional mode. The chip supplies each at its pin with a slew within the SDC's driving cell (``sky130_fd_sc_hd__buf_4``). Insertion delay from each pin to the register clock pins, with extracted parasitics:
+``clk`` (75 MHz, pin on the south edge) and ``reg_clk`` (25 MHz, pin on the north edge) each have their own tree inside the block, and are asynchronous to each other in functional mode. The chip supplies each at its pin with a slew within the SDC's driving cell (``sky130_fd_sc_hd__buf_4``). Insertion delay from each pin to the register clock pins, with extracted parasitics. The group of all registers of ``clk`` also holds the 18 clock pins of the nine SRAMs, which the clock report of release 1.1 counted among the registers (5,601 pins against 5,583 registers):
 
 .. list-table::
    :header-rows: 1

@@ -435,4 +435,4 @@ Not checked
 - Whether the setup margin of run S holds for another routing: each ECO round routes every net again, and the slack of its worst classes moved by up to 0.42 ns between runs Q and S.
 - The cause of the grant class's loss in run S.
 - The worst path into the SRAM's read address at ss rests on the typical SRAM view, as every SRAM path does.
-- The clock report's group of all registers of ``clk`` counts 5,601, where sign-off counts 5,583 registers of ``clk``. The difference is the 18 SRAM clock pins, which the report appears to count among the registers, so its register mean includes them. This was found by reading the two counts and was not traced in the report's script.
+- The clock report's group of all registers of ``clk`` counts 5,601, where sign-off counts 5,583 registers of ``clk``. The difference is the 18 SRAM clock pins, which the report appears to count among the registers, so its register mean includes them. This was found by reading the two counts. Traced after the release on run S's final database: ``all_registers -clock_pins`` returns 5,601 pins of ``clk``, 18 of them the ``clk0`` and ``clk1`` pins of the nine SRAMs, and the report's script leaves out only clock gates (runs/2026-12-22-eco-held-wires.rst). Main's report leaves the SRAMs out from d1bc842 on; run S's figures stand as recorded.

@@ -105,7 +105,11 @@ Closed: the specification, interface, review table (R1 to R25) and integration n
 
 Open, each with its record:
 
-- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. A round that keeps the wires of untouched nets stopped in the detailed router's first pass with DRT-1231, on pins of cells that the repairs had not touched, in every trial on runs O and Q, also with the wires of up to 7,891 neighbouring nets taken off. It stays in the flow as a trial mode that no make target sets (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst).
+- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. Three ways to keep the wires of untouched nets have been tried, none with a clean route:
+  - in the round's own session among the kept wires (mode `kept`): DRT-1231 on pins of untouched registers in every trial on runs O and Q (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst);
+  - in a route session of its own from DEF, every kept wire held as special wiring (mode `held` with `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
+  - as above with the clock wires alone held (`held`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst).
+  The round's default stays `full`; the other modes are set by no make target.
 - Setup at ss passes by +0.047 ns, from one routing, on a path into the read address of port 0's low SRAM. Its slack rests on the SRAM's typical view with a 10% derate, so it is an estimate. The worst path that passes no SRAM is the ingress lookup at +0.087 ns (run Q +0.025 ns, run O +0.062 ns). The stage report's path classes do not include the SRAM read-address pins, so the worst endpoint falls in no class there.
 - The timing models read up to 0.135 ns less setup slack than the block at the inputs, since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
@@ -152,7 +156,12 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 1fe548c (`.ci/run` in a clean clone with an empty HOME, beside release run S) passed with `6 passed, 0 failed` in 12 minutes 36 seconds. Main's flow differs from release 1.1 by the ECO round's trial mode `ECO_ROUTE=kept`, which no make target sets, and with it the round reads each net's wire and pins before its extraction rather than after; a full round has not been run on main since. Commits after 1fe548c change the run records, the integration notes and this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 99129b7 (`.ci/run` in a clean clone with an empty HOME, beside run T's route session) passed with `6 passed, 0 failed` in 18 minutes 3 seconds.
+
+Main's flow differs from release 1.1 as follows, and no full `make signoff` of main's final flow has been run:
+
+- The ECO round has the modes `held` and `kept`, set by no make target (`ECO_ROUTE`), and its settings for them live in flow/scripts/eco_keep.tcl. In the default, `full`, the round reads each net's wire and pins before its extraction rather than after; read in the script, this changes no repair, and a full round has not been run on main since release run S.
+- The clock report and the ECO round's port-register figures leave the 18 SRAM clock pins out of the register mean of `clk`. Run S's clock report, made before this, counts 5,601 registers of `clk` against sign-off's 5,583, the difference being those pins. Its offsets of the port registers from the mean are therefore taken over 18 more pins than the corrected report would take; the corrected report has not been run.
 
 ## Layout of the repository
 
@@ -164,5 +173,5 @@ CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 1fe548c (`.
 | `flow/` | ORFS synthesis settings, the approved cell list and its generator, our own Tcl stages |
 | `signoff/` | sign-off configuration, locked limits and the pending misses |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | run table, run records, and signoff.csv, the figures of the last `--record` run |
+| `runs/` | run table, run records, and signoff.csv, the recorded figures of release run S |
 | `tests/cases/` | the scan shift, four-state, reset-domain and view checks |
