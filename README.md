@@ -156,7 +156,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 99129b7 (`.ci/run` in a clean clone with an empty HOME, beside run T's route session) passed with `6 passed, 0 failed` in 18 minutes 3 seconds.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 70eb94f (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 14 minutes 11 seconds; that of 99129b7, beside run T's route session, in 18 minutes 3 seconds. Later commits change this README only.
 
 Main's flow differs from release 1.1 as follows, and no full `make signoff` of main's final flow has been run:
 
