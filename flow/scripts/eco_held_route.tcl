@@ -21,11 +21,13 @@ if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
 }
 set held_def $::env(ECO_HELD_DEF)
 set held_nets_file $::env(ECO_HELD_NETS)
+set held_release_file $::env(ECO_HELD_RELEASE)
 set held_result $::env(ECO_HELD_RESULT)
+set drc_report $::env(ECO_HELD_DRC)
 source [file dirname [info script]]/eco_held_key.tcl
-set held_key [eco_held_key $held_def $held_nets_file]
+set held_key [eco_held_key $held_def $held_nets_file $held_release_file]
 set eco_held_route_iterations 16 ;# detailed router's passes in each route of the session
-set eco_held_rounds 4           ;# routes again after releasing held nets in the way or adding diodes
+set eco_held_rounds 4           ;# routes again after adding diodes or for markers between routed nets
 
 foreach lef [concat [list $tech_lef $cell_lef] $sram_antenna_lefs] {
   read_lef $lef
@@ -49,6 +51,29 @@ foreach name $changed_names {
     error "held route: changed net $name still has a wire"
   }
   dict set changed $name $net
+}
+
+# RELEASED NETS
+# Nets whose held wire stood in the way of the routed nets in an earlier
+# session of this round (ECO_HELD_RELEASE, one name a line, maybe none).
+# Their wires go here, before any route, and they are routed with the
+# changed nets.
+set channel [open $held_release_file r]
+set release_names [split [string trim [read $channel]] \n]
+close $channel
+set released {}
+set released_clock 0
+foreach name $release_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $changed $name]} {
+    error "held route: net $name to release is missing, has no wire or is a changed net"
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict set changed $name $net
+  lappend released $name
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
+    incr released_clock
+  }
 }
 
 # HELD WIRES
@@ -90,7 +115,7 @@ foreach net [$block getNets] {
     incr held_clock
   }
 }
-puts "held route: $held wires held as special wiring ($held_clock clock nets, $held_boxes shapes), [dict size $changed] nets to route"
+puts "held route: $held wires held as special wiring ($held_clock clock nets, $held_boxes shapes), [dict size $changed] nets to route, [llength $released] of them released held nets ($released_clock clock nets)"
 
 # ROUTE
 foreach layer [array names route_adjustment] {
@@ -127,77 +152,82 @@ repair_antennas_in_place 0
 if {[info exists ::env(ECO_HELD_ITERATIONS)]} {
   set detailed_route_iterations $::env(ECO_HELD_ITERATIONS)
 }
-set drc_report $backend_dir/reports/7_eco_drc.rpt
-set antenna_report $backend_dir/reports/7_eco_antennas.rpt
+set antenna_report [file rootname $drc_report]_antennas.rpt
 
 # HELD WIRES IN THE WAY
 # Each route stops after eco_held_route_iterations passes. With the clock
 # wires held on run S's database the first route's markers stood between 28
 # and 57 from the 13th pass to the 55th, where it was stopped, and the
-# router's stubborn-tile passes there took 25 minutes each. Where the
-# markers name a held net, that net is released instead: its special wiring
-# goes, it becomes an ordinary net again, and it is routed with the rest.
-# The global router routes only nets without a wire, so a global route
-# then routes the released nets alone. Reconnecting a pin of each inside an
-# incremental global route crashed the router instead (signal 11 in
-# grt::GlobalRouter::addDirtyNet from odb::dbITerm::disconnect), since it
-# holds no special net. Antennas left get diodes as in
-# the flow's other rounds, and the router runs again, up to
-# eco_held_rounds times.
+# router's stubborn-tile passes there took 25 minutes each: 33 met1 spacing
+# markers between routed nets and 14 held clock nets after 16 passes.
+# Releasing such nets inside this session failed both ways tried on that
+# database. Reconnecting a pin of each inside an incremental global route
+# crashed the global router (signal 11 in grt::GlobalRouter::addDirtyNet
+# from odb::dbITerm::disconnect), which holds no special net; a plain global
+# route of the released nets alone gave a guide that missed a clock pin
+# (DRT-0218 on clknet_leaf_202_clk_regs). So where the markers name a held
+# net, the session writes those names and ends, and the round starts a new
+# session from the same DEF with them released before any route. Markers
+# between routed nets alone, and antennas, get further routes here, up to
+# eco_held_rounds, antennas with diodes as in the flow's other rounds.
+# Each route's marker report is kept, numbered, beside drc_report.
 proc marker_count {report} {
   if {![file exists $report]} {
     return 0
   }
   return [regexp -all -line {^\s*violation type:} [exec cat $report]]
 }
+proc held_in_way {report block} {
+  set in_way {}
+  if {![file exists $report]} {
+    return $in_way
+  }
+  foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $report]] {
+    foreach source $names {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set in_way [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $in_way]
+}
 set route_iterations [expr {min($eco_held_route_iterations, $detailed_route_iterations)}]
 set route_arguments [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
-file delete -force $drc_report
-detailed_route {*}$route_arguments
-set released {}
-set released_clock 0
 set round 0
-while {$round < $eco_held_rounds} {
+set in_way {}
+while 1 {
+  file delete -force $drc_report
+  detailed_route {*}$route_arguments
+  if {[file exists $drc_report]} {
+    file copy -force $drc_report [file rootname $drc_report]_$round.rpt
+  }
   set markers [marker_count $drc_report]
   set antennas [check_antennas -report_file $antenna_report]
-  if {$markers == 0 && $antennas == 0} {
+  set in_way [held_in_way $drc_report $block]
+  puts "held route: route $round, $markers markers naming [llength $in_way] held nets, $antennas antenna violations"
+  if {[llength $in_way] > 0 || ($markers == 0 && $antennas == 0) || $round >= $eco_held_rounds} {
     break
-  }
-  set in_way {}
-  if {[file exists $drc_report]} {
-    foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $drc_report]] {
-      foreach source $names {
-        if {![string match net:* $source]} {
-          continue
-        }
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set in_way [$net getName] $net
-        }
-      }
-    }
-  }
-  puts "held route: round $round, $markers markers naming [dict size $in_way] held nets, $antennas antenna violations"
-  if {[dict size $in_way] > 0} {
-    dict for {name net} $in_way {
-      $net destroySWires
-      $net clearSpecial
-      dict set changed $name $net
-      lappend released $name
-      if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
-        incr released_clock
-      }
-    }
-    global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
   }
   if {$antennas > 0} {
     repair_antennas_in_place 1
   }
-  file delete -force $drc_report
-  detailed_route {*}$route_arguments
   incr round
 }
-puts "held route: [llength $released] held nets released in $round rounds"
+if {[llength $in_way] > 0} {
+  set channel [open $held_result.part w]
+  puts $channel [list key $held_key]
+  foreach name $in_way {
+    puts $channel [list restart $name]
+  }
+  close $channel
+  file rename -force $held_result.part $held_result
+  puts "held route: [llength $in_way] held nets in the way ([join $in_way { }]); the round starts a new session with them released"
+  exit
+}
 
 # RESULT
 # New cells with their connections, then each changed net's wire as the
@@ -298,7 +328,7 @@ foreach net [$block getNets] {
 }
 set markers [marker_count $drc_report]
 set antennas [check_antennas]
-puts $channel [list summary [expr {$held - [llength $released]}] [expr {$held_clock - $released_clock}] $wired $new_cells $markers $antennas]
+puts $channel [list summary $held $held_clock $wired $new_cells $markers $antennas]
 close $channel
 file rename -force $held_result.part $held_result
 puts "held route: $wired changed nets routed, $new_cells new cells, $markers DRC markers, $antennas antenna violations"

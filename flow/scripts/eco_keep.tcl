@@ -9,8 +9,11 @@
 #           The patched design goes as DEF to a session of its own
 #           (eco_held_route.tcl), in which every kept wire is special
 #           wiring that the routers treat as fixed, and only the changed
-#           nets are routed. Their wires, and any diodes, are copied back
-#           into this session's database, shape for shape.
+#           nets are routed. Where held wires stand in the routed nets'
+#           way, a new session starts from the same DEF with those nets
+#           released too, up to eco_held_sessions sessions. The last
+#           session's wires, and any diodes, are copied back into this
+#           session's database, shape for shape.
 #   kept    As held up to the wires' return, then the detailed router of
 #           this session routes the changed nets among the kept wires. When
 #           it stops on a pin without an access point (DRT-1231), the wires
@@ -33,6 +36,7 @@ set eco_keep_retries 4          ;# kept: detailed routes again after DRT-1231
 set eco_keep_span 2.0           ;# kept: um around such a pin for nets whose wires go
 set eco_held_halo 0.2           ;# held: um around a changed cell's pin for wires routed again
 set eco_held_wires clock        ;# held: wires that the route session holds, all or clock
+set eco_held_sessions 4         ;# held: route sessions, each with the held nets in the way of the one before released
 
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   set keep_spef_dir $::env(ECO_SPEF_DIR)
@@ -314,7 +318,6 @@ puts "keep: [llength $crossing] more nets with a wire on a pin of a changed cell
 # the names of the changed nets, at the detailed router's thread count.
 set held_def $backend_dir/7_eco_held.def
 set held_nets $backend_dir/7_eco_held_nets.txt
-set held_result $backend_dir/7_eco_held_route.tcl
 write_def $held_def
 set channel [open $held_nets w]
 foreach net $changed_nets {
@@ -322,39 +325,78 @@ foreach net $changed_nets {
 }
 close $channel
 set held_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : [thread_count]}]
-set held_log $backend_dir/logs/7_eco_held_route.log
-file mkdir [file dirname $held_log]
 source [file join [file dirname [info script]] eco_held_key.tcl]
-set env_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : ""}]
-set ::env(DETAILED_ROUTE_THREADS) $held_threads
-set held_key [eco_held_key $held_def $held_nets]
-if {$env_threads eq ""} {
-  unset ::env(DETAILED_ROUTE_THREADS)
-}
-set result_key ""
-if {[file exists $held_result]} {
-  set channel [open $held_result r]
-  set first [gets $channel]
-  close $channel
-  if {[lindex $first 0] eq "key"} {
-    set result_key [lindex $first 1]
+
+# Each session routes from the same DEF. One that finds held wires in the
+# routed nets' way names them and ends; the next starts with those nets
+# released as well, up to eco_held_sessions sessions. Each session has its
+# own log, marker reports and result, and a result whose key matches its
+# inputs is taken as it is.
+set release_names {}
+set session 1
+while 1 {
+  set held_release $backend_dir/7_eco_held_release_$session.txt
+  set held_result $backend_dir/7_eco_held_route_$session.tcl
+  set held_log $backend_dir/logs/7_eco_held_route_$session.log
+  set held_drc $backend_dir/reports/7_eco_held_drc_$session.rpt
+  file mkdir [file dirname $held_log]
+  set channel [open $held_release w]
+  foreach name $release_names {
+    puts $channel $name
   }
+  close $channel
+  set env_threads [expr {[info exists ::env(DETAILED_ROUTE_THREADS)] ? $::env(DETAILED_ROUTE_THREADS) : ""}]
+  set ::env(DETAILED_ROUTE_THREADS) $held_threads
+  set held_key [eco_held_key $held_def $held_nets $held_release]
+  if {$env_threads eq ""} {
+    unset ::env(DETAILED_ROUTE_THREADS)
+  }
+  set result_key ""
+  if {[file exists $held_result]} {
+    set channel [open $held_result r]
+    set first [gets $channel]
+    close $channel
+    if {[lindex $first 0] eq "key"} {
+      set result_key [lindex $first 1]
+    }
+  }
+  if {$result_key eq $held_key} {
+    puts "keep: route session $session's result for these inputs is there already (key $held_key), taken as it is"
+  } else {
+    file delete -force $held_result
+    puts "keep: route session $session, [llength $release_names] held nets released, log $held_log"
+    set failed [catch {
+      exec env ECO_HELD_DEF=$held_def ECO_HELD_NETS=$held_nets ECO_HELD_RELEASE=$held_release \
+        ECO_HELD_RESULT=$held_result ECO_HELD_DRC=$held_drc \
+        DETAILED_ROUTE_THREADS=$held_threads BACKEND_THREADS=$held_threads \
+        [info nameofexecutable] -no_init -no_splash -threads $held_threads -exit \
+        [file join [file dirname [info script]] eco_held_route.tcl] > $held_log 2>@1
+    } message]
+    if {$failed || ![file exists $held_result]} {
+      error "keep: route session $session failed ([expr {$failed ? $message : {no result}}]); see $held_log"
+    }
+  }
+  set channel [open $held_result r]
+  set restart {}
+  foreach record [split [string trim [read $channel]] \n] {
+    if {[lindex $record 0] eq "restart"} {
+      lappend restart [lindex $record 1]
+    }
+  }
+  close $channel
+  if {[llength $restart] == 0} {
+    break
+  }
+  puts "keep: route session $session found [llength $restart] held nets in the way: [join $restart { }]"
+  if {$session >= $eco_held_sessions} {
+    error "keep: held wires still in the way after $session route sessions; see $held_log"
+  }
+  lappend release_names {*}$restart
+  incr session
 }
-if {$result_key eq $held_key} {
-  puts "keep: the route session's result for these inputs is there already (key $held_key), taken as it is"
-  set failed 0
-} else {
-file delete -force $held_result
-puts "keep: routing the changed nets in a session of their own, log $held_log"
-set failed [catch {
-  exec env ECO_HELD_DEF=$held_def ECO_HELD_NETS=$held_nets ECO_HELD_RESULT=$held_result \
-    DETAILED_ROUTE_THREADS=$held_threads BACKEND_THREADS=$held_threads \
-    [info nameofexecutable] -no_init -no_splash -threads $held_threads -exit \
-    [file join [file dirname [info script]] eco_held_route.tcl] > $held_log 2>@1
-} message]
-}
-if {$failed || ![file exists $held_result]} {
-  error "keep: the held route session failed ($message); see $held_log"
+file delete -force $backend_dir/reports/7_eco_drc.rpt
+if {[file exists $held_drc]} {
+  file copy $held_drc $backend_dir/reports/7_eco_drc.rpt
 }
 
 # WIRES AND CELLS BACK
