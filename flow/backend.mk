@@ -5,6 +5,11 @@ APPROVED_CELLS ?= flow/approved_cells.txt
 BACKEND_THREADS := 8
 # ROUTE_DIAGNOSTIC=1 carries a congested placement on to sign-off (backend_settings.tcl).
 ROUTE_DIAGNOSTIC ?= 0
+# ECO_ROUTE (full, held or kept) and ECO_HELD_WIRES (clock or all) choose the
+# ECO round's route (flow/scripts/eco.tcl, eco_keep.tcl); unset, the
+# scripts' defaults hold. Both are part of the round's stamp.
+ECO_ROUTE ?=
+ECO_HELD_WIRES ?=
 
 BACKEND_SCRIPTS := flow/scripts
 BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl $(APPROVED_CELLS)
@@ -21,11 +26,12 @@ BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(BACKEND_THREADS) -ex
 
 # A stage's stamp holds the md5 of its inputs and is rewritten only when one
 # of them changes, so a stage reruns on new content and never on a new date.
-# ROUTE_DIAGNOSTIC is part of every stamp.
+# ROUTE_DIAGNOSTIC is part of every stamp, and a stage's own settings, given
+# as the argument, of its own.
 define backend_stamp
 	@mkdir -p $(@D) $(BACKEND_DIR)/logs
 	@md5sum $(filter-out backend-force,$^) > $@.new
-	@echo "ROUTE_DIAGNOSTIC=$(ROUTE_DIAGNOSTIC)" >> $@.new
+	@echo "ROUTE_DIAGNOSTIC=$(ROUTE_DIAGNOSTIC)$(if $(1), $(1))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -97,9 +103,10 @@ $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds &: $(BACKEND_DIR)/6_final.
 # ECO_SPEF_DIR names sign-off's parasitics when a sign-off run has left them.
 $(BACKEND_DIR)/7_eco.md5: $(BACKEND_DIR)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_keep.tcl \
   $(BACKEND_SCRIPTS)/eco_held_route.tcl $(BACKEND_SCRIPTS)/eco_held_key.tcl $(BACKEND_SCRIPTS)/eco_wires.tcl $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SDC) $(BACKEND_SETTINGS) backend-force
-	$(backend_stamp)
+	$(call backend_stamp,ECO_ROUTE=$(ECO_ROUTE) ECO_HELD_WIRES=$(ECO_HELD_WIRES))
 $(BACKEND_DIR)/7_eco.odb $(BACKEND_DIR)/7_eco.gds &: $(BACKEND_DIR)/7_eco.md5
-	$(call backend_run,DETAILED_ROUTE_THREADS=$(DETAILED_ROUTE_THREADS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))),eco.tcl,7_eco_route)
+	$(call backend_run,DETAILED_ROUTE_THREADS=$(DETAILED_ROUTE_THREADS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))) \
+	  $(if $(ECO_ROUTE),ECO_ROUTE=$(ECO_ROUTE)) $(if $(ECO_HELD_WIRES),ECO_HELD_WIRES=$(ECO_HELD_WIRES)),eco.tcl,7_eco_route)
 	$(call backend_run,FINISH_DB=$(abspath $(BACKEND_DIR)/7_eco_route.odb) FINISH_NAME=7_eco,finish.tcl,7_eco)
 	$(call backend_run,ECO_STEP=report,eco.tcl,7_eco_report)
 	$(call backend_check_cells,$(BACKEND_DIR)/7_eco.odb,7_eco)

@@ -165,24 +165,35 @@ set antenna_report [file rootname $drc_report]_antennas.rpt
 # crashed the global router (signal 11 in grt::GlobalRouter::addDirtyNet
 # from odb::dbITerm::disconnect), which holds no special net; a plain global
 # route of the released nets alone gave a guide that missed a clock pin
-# (DRT-0218 on clknet_leaf_202_clk_regs). So where the markers name a held
-# net, the session writes those names and ends, and the round starts a new
-# session from the same DEF with them released before any route. Markers
-# between routed nets alone, and antennas, get further routes here, up to
-# eco_held_rounds, antennas with diodes as in the flow's other rounds.
-# Each route's marker report is kept, numbered, beside drc_report.
+# (DRT-0218 on clknet_leaf_202_clk_regs). So the session names the held nets
+# in the way and ends, and the round starts a new session from the same DEF
+# with them released before any route.
+#
+# Releasing only the held nets that the markers name moved the markers
+# without ending them: holding every unchanged wire on run S's database, 373
+# markers named 220 held nets, then 49 named 22 and 46 named 19, three
+# quarters of them within 10 um of the first session's markers; with the
+# clock wires held, the second session's 20 markers lay between routed nets
+# alone, where the first session's had been. So a held net counts as in the
+# way when the markers name it or when any of its shapes lies within
+# eco_held_window um of a marker, on any layer. Antennas get diodes as in
+# the flow's other rounds, and markers with no held net near them further
+# routes, up to eco_held_rounds. Each route's marker report is kept,
+# numbered, beside drc_report.
+set eco_held_window 3.0 ;# um around a marker within which held nets are released
 proc marker_count {report} {
   if {![file exists $report]} {
     return 0
   }
   return [regexp -all -line {^\s*violation type:} [exec cat $report]]
 }
-proc held_in_way {report block} {
+proc held_in_way {report block window} {
   set in_way {}
   if {![file exists $report]} {
     return $in_way
   }
-  foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $report]] {
+  set text [exec cat $report]
+  foreach {- names} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
     foreach source $names {
       if {![string match net:* $source]} {
         continue
@@ -191,6 +202,60 @@ proc held_in_way {report block} {
       if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         dict set in_way [$net getName] 1
       }
+    }
+  }
+  set dbu [$block getDefUnits]
+  set reach [expr {int($window * $dbu)}]
+  set bin_size [expr {10 * $dbu}]
+  set boxes [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {[llength $boxes] / 5 != [marker_count $report]} {
+    error "held route: [marker_count $report] markers in $report, [expr {[llength $boxes] / 5}] boxes read"
+  }
+  foreach {- x0 y0 x1 y1} $boxes {
+    set window_box [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    lassign $window_box wx0 wy0 wx1 wy1
+    for {set bx [expr {$wx0 / $bin_size}]} {$bx <= $wx1 / $bin_size} {incr bx} {
+      for {set by [expr {$wy0 / $bin_size}]} {$by <= $wy1 / $bin_size} {incr by} {
+        lappend windows($bx,$by) $window_box
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $in_way [$net getName]]} {
+      continue
+    }
+    set hit 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set sx0 [$sbox xMin]
+        set sy0 [$sbox yMin]
+        set sx1 [$sbox xMax]
+        set sy1 [$sbox yMax]
+        for {set bx [expr {$sx0 / $bin_size}]} {!$hit && $bx <= $sx1 / $bin_size} {incr bx} {
+          for {set by [expr {$sy0 / $bin_size}]} {!$hit && $by <= $sy1 / $bin_size} {incr by} {
+            if {![info exists windows($bx,$by)]} {
+              continue
+            }
+            foreach window_box $windows($bx,$by) {
+              lassign $window_box wx0 wy0 wx1 wy1
+              if {$sx0 <= $wx1 && $sx1 >= $wx0 && $sy0 <= $wy1 && $sy1 >= $wy0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      dict set in_way [$net getName] 1
     }
   }
   return [dict keys $in_way]
@@ -207,8 +272,8 @@ while 1 {
   }
   set markers [marker_count $drc_report]
   set antennas [check_antennas -report_file $antenna_report]
-  set in_way [held_in_way $drc_report $block]
-  puts "held route: route $round, $markers markers naming [llength $in_way] held nets, $antennas antenna violations"
+  set in_way [held_in_way $drc_report $block $eco_held_window]
+  puts "held route: route $round, $markers markers, [llength $in_way] held nets named by them or within $eco_held_window um, $antennas antenna violations"
   if {[llength $in_way] > 0 || ($markers == 0 && $antennas == 0) || $round >= $eco_held_rounds} {
     break
   }
@@ -276,6 +341,8 @@ foreach net [$block getNets] {
     continue
   }
   set ops {}
+  set raw 0
+  set raw_length [$wire length]
   $decoder begin $wire
   while 1 {
     set code [lindex $opcodes [$decoder next]]
@@ -303,7 +370,26 @@ foreach net [$block getNets] {
         lappend ops [list TECH_VIA $id [[$decoder getTechVia] getName]]
       }
       RECT {
-        lappend ops [list RECT {*}[$decoder getRect]]
+        # getRect returns through reference arguments, which Tcl cannot
+        # pass, so the rectangle is read from the wire's own entries: each
+        # RECT code (14 under the opcode mask 0x1F) holds its first delta,
+        # and the three operands (code 11) after it the others, in the
+        # decoder's order.
+        while {$raw < $raw_length && ([$wire getOpcode $raw] & 31) != 14} {
+          incr raw
+        }
+        if {$raw + 3 >= $raw_length} {
+          error "held route: net $name has a RECT code that its wire data lacks"
+        }
+        set deltas [list [$wire getData $raw]]
+        for {set k 1} {$k <= 3} {incr k} {
+          if {([$wire getOpcode [expr {$raw + $k}]] & 31) != 11} {
+            error "held route: net $name has a RECT code without its three operands"
+          }
+          lappend deltas [$wire getData [expr {$raw + $k}]]
+        }
+        incr raw 4
+        lappend ops [list RECT {*}$deltas]
       }
       ITERM {
         set iterm [$decoder getITerm]

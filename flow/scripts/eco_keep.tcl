@@ -35,8 +35,9 @@ set eco_held_slew_margin 20     ;# held: design repair's slew margin, %
 set eco_keep_retries 4          ;# kept: detailed routes again after DRT-1231
 set eco_keep_span 2.0           ;# kept: um around such a pin for nets whose wires go
 set eco_held_halo 0.2           ;# held: um around a changed cell's pin for wires routed again
-set eco_held_wires clock        ;# held: wires that the route session holds, all or clock
-set eco_held_sessions 4         ;# held: route sessions, each with the held nets in the way of the one before released
+set eco_held_pin_halo 0.1       ;# held, all wires: um around a pin of a routed net for wires routed again
+set eco_held_wires all          ;# held: wires that the route session holds, all or clock
+set eco_held_sessions 10        ;# held: route sessions, each with the held nets in the way of the one before released
 
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   set keep_spef_dir $::env(ECO_SPEF_DIR)
@@ -206,8 +207,9 @@ if {$eco_route eq "held"} {
 # eco_held_wires (ECO_HELD_WIRES) says which wires the route session holds:
 # "all" the wires of every net that the repairs left alone, "clock" those of
 # the clock nets alone, every signal net being routed again. Holding all
-# left about 500 markers between changed and held nets after the router's
-# 64 passes, on run S's database.
+# in one session left about 500 markers between changed and held nets after
+# the router's 64 passes, on run S's database; the sessions below release
+# the held nets in the way.
 set held_wires [expr {[info exists ::env(ECO_HELD_WIRES)] ? $::env(ECO_HELD_WIRES) : $eco_held_wires}]
 if {$held_wires ni {all clock}} {
   error "ECO_HELD_WIRES is all or clock, not $held_wires"
@@ -230,19 +232,27 @@ if {$held_wires eq "clock"} {
 # resized or moved cell would short it or bar its access. Each net with such
 # a shape within eco_held_halo um of such a pin is routed again with the
 # changed nets.
+#
+# When every unchanged wire is held, the routed nets also reach their pins
+# on unchanged cells through met1. On run S's database, 325 of the first
+# route session's 373 markers lay within 0.3 um of a pin of a net that they
+# named, and releasing nets marker by marker took six sessions to come down
+# to 12 markers (runs/2026-12-23-eco-held-sessions.rst). So with
+# ECO_HELD_WIRES=all, each net with such a shape within eco_held_pin_halo um
+# of any pin of a net to be routed is routed again as well, before the first
+# session.
 set dbu [$block getDefUnits]
 if {[info exists ::env(ECO_HELD_HALO)]} {
   set eco_held_halo $::env(ECO_HELD_HALO)
 }
-set halo [expr {int($eco_held_halo * $dbu)}]
-set bin_size [expr {10 * $dbu}]
-dict for {name flag} $changed_insts {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+proc release_near_pins {iterms halo_um} {
+  upvar changed_nets changed_nets cleared cleared
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set halo [expr {int($halo_um * $dbu)}]
+  set bin_size [expr {10 * $dbu}]
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     set box [$iterm getBBox]
@@ -251,67 +261,83 @@ dict for {name flag} $changed_insts {
     lassign $outline x0 y0 x1 y1
     for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
       for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-        lappend cell_bins($bx,$by) $outline
+        lappend pin_bins($bx,$by) $outline
       }
     }
   }
-}
-set low_layers {li1 met1}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-set crossing {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $paths begin [$net getWire]
-  set hit 0
-  while {!$hit && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      set layer [[$shape cget -layer] getName]
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
-        set layer [[$via getBottomLayer] getName]
-      }
-      if {$layer ni $low_layers} {
-        continue
-      }
-      for {set bx [expr {[$box xMin] / $bin_size}]} {!$hit && $bx <= [$box xMax] / $bin_size} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin_size}]} {!$hit && $by <= [$box yMax] / $bin_size} {incr by} {
-          if {![info exists cell_bins($bx,$by)]} {
-            continue
-          }
-          foreach outline $cell_bins($bx,$by) {
-            lassign $outline x0 y0 x1 y1
-            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-              set hit 1
-              break
+  set low_layers {li1 met1}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $paths begin [$net getWire]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        set layer [[$shape cget -layer] getName]
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+          set layer [[$via getBottomLayer] getName]
+        }
+        if {$layer ni $low_layers} {
+          continue
+        }
+        for {set bx [expr {[$box xMin] / $bin_size}]} {!$hit && $bx <= [$box xMax] / $bin_size} {incr bx} {
+          for {set by [expr {[$box yMin] / $bin_size}]} {!$hit && $by <= [$box yMax] / $bin_size} {incr by} {
+            if {![info exists pin_bins($bx,$by)]} {
+              continue
+            }
+            foreach outline $pin_bins($bx,$by) {
+              lassign $outline x0 y0 x1 y1
+              if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                set hit 1
+                break
+              }
             }
           }
         }
-      }
-      if {$hit} {
-        break
+        if {$hit} {
+          break
+        }
       }
     }
+    if {$hit} {
+      lappend crossing $net
+    }
   }
-  if {$hit} {
-    lappend crossing $net
+  set crossing_clock 0
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+    lappend changed_nets $net
+    incr cleared
+    if {[is_clock_net $net]} {
+      incr crossing_clock
+    }
+  }
+  return [list [llength $crossing] $crossing_clock]
+}
+set cell_pins {}
+dict for {name flag} $changed_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend cell_pins {*}[$inst getITerms]
   }
 }
-array unset cell_bins
-set crossing_clock 0
-foreach net $crossing {
-  odb::dbWire_destroy [$net getWire]
-  lappend changed_nets $net
-  incr cleared
-  if {[is_clock_net $net]} {
-    incr crossing_clock
+lassign [release_near_pins $cell_pins $eco_held_halo] crossing crossing_clock
+puts "keep: $crossing more nets with a wire on a pin of a changed cell routed again, $crossing_clock of them clock nets"
+if {$held_wires eq "all"} {
+  set net_pins {}
+  foreach net $changed_nets {
+    lappend net_pins {*}[$net getITerms]
   }
+  lassign [release_near_pins $net_pins $eco_held_pin_halo] crossing crossing_clock
+  puts "keep: $crossing more nets with a wire within $eco_held_pin_halo um of a pin of a net to be routed routed again, $crossing_clock of them clock nets"
 }
-puts "keep: [llength $crossing] more nets with a wire on a pin of a changed cell routed again, $crossing_clock of them clock nets"
 
 # HELD ROUTE
 # The patched design, fillers out, goes as DEF to a session of its own with
