@@ -176,11 +176,16 @@ set antenna_report [file rootname $drc_report]_antennas.rpt
 # clock wires held, the second session's 20 markers lay between routed nets
 # alone, where the first session's had been. So a held net counts as in the
 # way when the markers name it or when any of its shapes lies within
-# eco_held_window um of a marker, on any layer. Antennas get diodes as in
-# the flow's other rounds, and markers with no held net near them further
-# routes, up to eco_held_rounds. Each route's marker report is kept,
-# numbered, beside drc_report.
-set eco_held_window 3.0 ;# um around a marker within which held nets are released
+# eco_held_window um of a marker, on any layer. With a window of 3 um the
+# markers halved from session to session (373, 257, 130, 64, 27, 12 in six
+# sessions), and none lay within 3 um of an earlier session's, but a fifth
+# to two fifths lay within 10 um and nearly all within 30 um: each release
+# moved the conflict just out of reach. A window of 10 um released 7,285
+# held nets around the first session's 379 markers, against 2,378 at 3 um.
+# Antennas get diodes as in the flow's other rounds, and markers with no
+# held net near them further routes, up to eco_held_rounds. Each route's
+# marker report is kept, numbered, beside drc_report.
+set eco_held_window 10.0 ;# um around a marker within which held nets are released
 proc marker_count {report} {
   if {![file exists $report]} {
     return 0
