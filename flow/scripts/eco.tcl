@@ -172,16 +172,19 @@ if {$route_diagnostic} {
 }
 
 # ROUTE MODE
-# ECO_ROUTE=held, the default, repairs on the routed extraction and routes
-# the changed nets in sessions of their own while every other net keeps its
-# wire; held wires in the way of the routed nets are released session by
-# session (eco_keep.tcl, eco_held_route.tcl,
-# runs/2026-12-23-eco-held-sessions.rst). "full" routes every net again
-# below, clock nets included, as release 1.1 did. "kept" routes the changed
-# nets in this session among the kept wires; on run Q's database its
-# detailed route stopped on DRT-1231 in each of four trials
+# ECO_ROUTE=full, the default, routes every net again below, clock nets
+# included, as release 1.1 did. "held" repairs on the routed extraction and
+# routes the changed nets in sessions of their own while every other net
+# keeps its wire (ECO_HELD_WIRES=all) or the clock nets alone keep theirs
+# (clock), releasing held wires in the way of the routed nets session by
+# session (eco_keep.tcl, eco_held_route.tcl). On run S's database no held
+# route came to a clean route within the sessions run, so no make target
+# sets it (runs/2026-12-22-eco-held-wires.rst,
+# runs/2026-12-23-eco-held-sessions.rst). "kept" routes the changed nets in
+# this session among the kept wires; on run Q's database its detailed route
+# stopped on DRT-1231 in each of four trials
 # (runs/2026-12-22-eco-kept-wires.rst).
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "held"}]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route ni {full held kept}} {
   error "ECO_ROUTE is full, held or kept, not $eco_route"
 }
