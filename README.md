@@ -105,11 +105,12 @@ Closed: the specification, interface, review table (R1 to R25) and integration n
 
 Open, each with its record:
 
-- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. Three ways to keep the wires of untouched nets have been tried, none with a clean route:
+- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. The ways tried to keep the wires of untouched nets, none with a clean route:
   - in the round's own session among the kept wires (mode `kept`): DRT-1231 on pins of untouched registers in every trial on runs O and Q (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst);
-  - in a route session of its own from DEF, every kept wire held as special wiring (mode `held` with `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
-  - as above with the clock wires alone held (`held`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst).
-  The round's default stays `full`; the other modes are set by no make target.
+  - in one route session of its own from DEF, every kept wire held as special wiring (mode `held`, `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
+  - as above with the clock wires alone held (`ECO_HELD_WIRES=clock`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets inside the session stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst);
+  - in route sessions from the same DEF, each started with the held nets in the previous one's way released (runs U to Z2, runs/2026-12-23-eco-held-sessions.rst). Clock wires held: the second session's 20 to 38 markers lay between routed nets, naming no held net. Every unchanged wire held: with the nets within 3 um of each marker released, the markers went 373, 257, 130, 64, 27 and 12 in six sessions (run W, 5,683 held nets released by then); releasing also every net with met1 within 0.1 um of a routed pin left 379 markers in the first session (run Z), and a window of 10 um (run Z2) went 379, 231 and 61 in three sessions, by then routing 18,824 nets, 451 of them released clock nets.
+  The round's default stays `full`; `ECO_ROUTE=held` selects the held route and no make target sets it. No held round has reached its copy back, so no figure after routing exists for one.
 - Setup at ss passes by +0.047 ns, from one routing, on a path into the read address of port 0's low SRAM. Its slack rests on the SRAM's typical view with a 10% derate, so it is an estimate. The worst path that passes no SRAM is the ingress lookup at +0.087 ns (run Q +0.025 ns, run O +0.062 ns). The stage report's path classes do not include the SRAM read-address pins, so the worst endpoint falls in no class there.
 - The timing models read up to 0.135 ns less setup slack than the block at the inputs, since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
@@ -156,11 +157,11 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 70eb94f (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 14 minutes 11 seconds; that of 99129b7, beside run T's route session, in 18 minutes 3 seconds. Later commits change this README only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit c1f8ec2 (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 16 minutes 46 seconds, beside run Z2's route session; that of 70eb94f took 14 minutes 11 seconds. Later commits change this README and the run records only.
 
 Main's flow differs from release 1.1 as follows, and no full `make signoff` of main's final flow has been run:
 
-- The ECO round has the modes `held` and `kept`, set by no make target (`ECO_ROUTE`), and its settings for them live in flow/scripts/eco_keep.tcl. In the default, `full`, the round reads each net's wire and pins before its extraction rather than after; read in the script, this changes no repair, and a full round has not been run on main since release run S.
+- The ECO round has the modes `held` and `kept`, set by no make target: `make` passes `ECO_ROUTE` and `ECO_HELD_WIRES` to the round and writes both into its stamp, and the settings for these modes live in flow/scripts/eco_keep.tcl. In the default, `full`, the round reads each net's wire and pins before its extraction rather than after; read in the script, this changes no repair, and a full round has not been run on main since release run S.
 - The clock report and the ECO round's port-register figures leave the 18 SRAM clock pins out of the register mean of `clk`. Run S's clock report, made before this, counts 5,601 registers of `clk` against sign-off's 5,583, the difference being those pins. Its offsets of the port registers from the mean are therefore taken over 18 more pins than the corrected report would take; the corrected report has not been run.
 
 ## Layout of the repository
