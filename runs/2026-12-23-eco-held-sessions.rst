@@ -51,8 +51,8 @@ Runs
      - stopped in session 2 for the wider window below.
    * - Z2, ``make backend-eco`` at 14 threads, b648106
      - as Z, window of 10 um
-     - 1: 379 / 7,296. 2: 231 / 3,560. 3: 61 / 1,154. 4: 22 / 406. 5: 10 / 205. 6: 6 / 156. 7: 3 / 53
-     - session 8 was running when this record was written, routing 20,798 nets with 12,830 held nets released; session 7 had released 554 clock nets of 1,335 held in session 1. Sessions took 15 to 20 minutes each.
+     - 1: 379 / 7,296. 2: 231 / 3,560. 3: 61 / 1,154. 4: 22 / 406. 5: 10 / 205. 6: 6 / 156. 7: 3 / 53. 8: 0 after its 10th pass, with 76 antenna violations
+     - session 8, routing 20,798 nets with 12,830 held nets released (554 of them clock nets of 1,335 held in session 1), was in its antenna rounds when this record was written; its diodes' routes, the copy back and the figures after routing had not come. Sessions took 15 to 20 minutes each.
 
 Diagnosis
 ---------
@@ -97,9 +97,9 @@ Run Z, the round before its first session:
 Outcome
 -------
 
-On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database no such session came to a clean route within the time run. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, at the cost of routing 20,745 nets in the seventh, two fifths of the design, with 554 clock nets released; the last sessions settled more slowly.
+On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database no such session came to a clean route within the time run. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, and the eighth ended its first route with none, at the cost of routing 20,798 nets, two fifths of the design, with 554 clock nets released.
 
-Run Z2 was still coming down when this record was written. Should it come clean in its next sessions, its round would keep the wires of about 28,000 of the 48,848 nets that the sessions see, about 780 of them clock nets of 1,546, after two hours or more of sessions, where run S's full round took 27 minutes; this is an expectation from its last session, not a result.
+Run Z2's eighth session met no marker after 10 passes; its antenna rounds were still running when this record was written. Should they end clean, its round would keep the wires of about 28,000 of the 48,848 nets that the sessions see, about 780 of them clock nets of 1,546, after about two and a half hours of sessions, where run S's full round took 27 minutes; this is an expectation, not a result.
 
 So no held round reached its copy back, and no ECO figure after routing (slack, port skew, slew, nets whose wires changed) exists for one; the figures of the round on run S's database remain those of its full route in runs/2026-12-22-release-1.1.rst. No sign-off was run on a held round.
 
