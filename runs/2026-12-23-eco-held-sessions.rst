@@ -97,7 +97,7 @@ Run Z, the round before its first session:
 Outcome
 -------
 
-On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database no such session came to a clean route within the time run. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, and the eighth ended its first route with none, at the cost of routing 20,798 nets, two fifths of the design, with 554 clock nets released.
+On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database only the eighth session of run Z2 came to a route without markers, after seven sessions of releases; none reached the copy back within the time run. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, and the eighth ended its first route with none, at the cost of routing 20,798 nets, two fifths of the design, with 554 clock nets released.
 
 Run Z2's eighth session met no marker after 10 passes; its antenna rounds were still running when this record was written. Should they end clean, its round would keep the wires of about 28,000 of the 48,848 nets that the sessions see, about 780 of them clock nets of 1,546, after about two and a half hours of sessions, where run S's full round took 27 minutes; this is an expectation, not a result.
 

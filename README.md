@@ -105,7 +105,7 @@ Closed: the specification, interface, review table (R1 to R25) and integration n
 
 Open, each with its record:
 
-- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. The ways tried to keep the wires of untouched nets, none with a clean route:
+- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. The ways tried to keep the wires of untouched nets, none of them through to a routed database yet:
   - in the round's own session among the kept wires (mode `kept`): DRT-1231 on pins of untouched registers in every trial on runs O and Q (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst);
   - in one route session of its own from DEF, every kept wire held as special wiring (mode `held`, `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
   - as above with the clock wires alone held (`ECO_HELD_WIRES=clock`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets inside the session stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst);
