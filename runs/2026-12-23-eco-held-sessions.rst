@@ -51,8 +51,8 @@ Runs
      - stopped in session 2 for the wider window below.
    * - Z2, ``make backend-eco`` at 14 threads, b648106
      - as Z, window of 10 um
-     - 1: 379 / 7,296. 2: 231 / 3,560. 3: 61 / 1,154. 4: 22 / 406. 5: 10 / 205. 6: 6 / 156. 7: 3 / 53. 8: 0 after its 10th pass, with 76 antenna violations
-     - session 8, routing 20,798 nets with 12,830 held nets released (554 of them clock nets of 1,335 held in session 1), was in its antenna rounds when this record was written; its diodes' routes, the copy back and the figures after routing had not come. Sessions took 15 to 20 minutes each.
+     - 1: 379 / 7,296. 2: 231 / 3,560. 3: 61 / 1,154. 4: 22 / 406. 5: 10 / 205. 6: 6 / 156. 7: 3 / 53. 8: 0 after its 10th pass, 0 after three antenna rounds
+     - clean in session 8, routing 20,798 nets with 12,830 held nets released (554 of them clock nets of 1,335 held in session 1), 28,050 wires held; copied back, with setup -0.072 ns and two SRAM pins over the slew limit on the round's extraction (below). Sessions took 15 to 20 minutes each.
 
 Diagnosis
 ---------
@@ -97,11 +97,33 @@ Run Z, the round before its first session:
 Outcome
 -------
 
-On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database only the eighth session of run Z2 came to a route without markers, after seven sessions of releases; none reached the copy back within the time run. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, and the eighth ended its first route with none, at the cost of routing 20,798 nets, two fifths of the design, with 554 clock nets released.
+On this build the wires of untouched nets can be kept only as special wiring in a route session of its own, and on run S's database only run Z2 came through, in its eighth session, after seven sessions of releases and about two and a half hours. Holding the clock wires alone, the second session was left with markers between routed nets that no release rule reached. Holding every unchanged wire, each session settled the spots named by the last and raised new ones 3 to 30 um away; after six sessions (the round ran 90 minutes at 14 threads, for most of them beside trial X; run S's whole full round took 27 minutes) 12 markers were left and 5,683 of 46,339 held nets had been released, 251 of them clock nets. A release by pin (run Z) routed more nets in the first session without fewer markers. A window of 10 um (run Z2) brought the markers down faster, 379, 231, 61, 22, 10, 6 and 3 in seven sessions, and the eighth ended its first route with none, at the cost of routing 20,798 nets, two fifths of the design, with 554 clock nets released.
 
-Run Z2's eighth session met no marker after 10 passes; its antenna rounds were still running when this record was written. Should they end clean, its round would keep the wires of about 28,000 of the 48,848 nets that the sessions see, about 780 of them clock nets of 1,546, after about two and a half hours of sessions, where run S's full round took 27 minutes; this is an expectation, not a result.
+Run Z2's eighth session met no marker after 10 passes, and three antenna rounds later none, with 359 diodes. The round copied the 20,798 routed wires back, every one shape for shape, and wrote its routed database and report; the sessions and the copy took from 03:48 to 06:12 UTC, where run S's whole full round took 27 minutes:
 
-So no held round reached its copy back, and no ECO figure after routing (slack, port skew, slew, nets whose wires changed) exists for one; the figures of the round on run S's database remain those of its full route in runs/2026-12-22-release-1.1.rst. No sign-off was run on a held round.
+::
+
+   held route: route 3, 0 markers, 0 held nets named by them or within 10.0 um, 0 antenna violations
+   held route: 20798 changed nets routed, 359 new cells, 0 DRC markers, 0 antenna violations
+   keep: 20798 wires of changed nets and 359 new cells copied; 12830 held nets released in the route session (554 clock nets); 28050 wires held, 0 DRC markers, 0 antenna violations in the route session
+
+The round's own report (``7_eco_router.rpt``), each line on its own extraction:
+
+::
+
+   router DRC markers: 0
+   antenna violations: 1
+   nets with a new wire: 44185 of 48744, 1472 of them clock nets
+   before: setup -0.183 ns at ss_100C_1v60, hold 0.086 ns at ff_n40C_1v95
+     port registers off the mean (ns): clk inputs 0.298 outputs 0.268, reg_clk inputs 0.077 outputs 0.040
+     pins over 0.5 ns at ss: clock 0 (0.000), sram 1 (0.594), cell 31 (1.012), diode 59 (1.012)
+   after: setup -0.072 ns at ss_100C_1v60, hold 0.092 ns at ff_n40C_1v95
+     port registers off the mean (ns): clk inputs 0.313 outputs 0.305, reg_clk inputs 0.071 outputs 0.038
+     pins over 0.5 ns at ss: clock 0 (0.000), sram 2 (0.574), cell 0 (0.000), diode 0 (0.000)
+
+Against run S's full round on the same database (setup +0.047 ns, no pin over the slew limit, runs/2026-12-22-release-1.1.rst), the held round leaves setup at -0.072 ns and two SRAM input pins over the limit at 0.574 ns, on its own extraction. Its repairs could not resize registers or clock cells, and read +0.077 ns on the estimates before routing. The count of nets with a new wire, 44,185, does not match the 20,798 wires that the round routed: it compares each net's shapes with those read before the round's first extraction, and the 28,050 held wires were put back after that extraction. Whether the extraction splits the shapes it reads, so that the count misreads held wires as new, was not traced. The round's check reads one antenna violation (one net, two pins) where the session read none; it was not traced either.
+
+The stage then stopped after its report: ``Error: eco.tcl, 345 invalid command name "44185"``. eco.tcl has 344 lines in the form that the run started with, and c1f8ec2 added three while it ran; OpenROAD reads its script as it goes, so the run read the new file's tail (trial 6 of the earlier record stopped the same way, on ``STA-0341``). The routed database ``7_eco_route.odb`` was written before the report, but fill, GDS and the stage's report were not made, and no sign-off was run on it.
 
 What stays in main (c1f8ec2): the round's default is ``full`` again, as in release 1.1. ``ECO_ROUTE=held`` selects the held route in sessions, with ``ECO_HELD_WIRES=all`` (the default of that mode) or ``clock``; ``make`` passes both and writes them into the round's stamp, and no make target sets them. The session steps, the window of 10 um, the pin rule and the RECT copy are in flow/scripts/eco_keep.tcl and flow/scripts/eco_held_route.tcl.
 

@@ -556,7 +556,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 33 markers
      - -
      - 2026-12-22-eco-held-wires.rst
-   * - runs U, W, Z and Z2 (``make backend-eco``) and trials V and X: the held ECO round in route sessions, each from the same DEF with the held nets in the previous one's way released, on run S's database (clock wires held: 20 to 38 markers between routed nets; every unchanged wire held: 373 to 12 markers in six sessions with a 3 um window, 379 to 3 in seven with a 10 um window, then 0 in the eighth's first route, its antenna rounds unfinished)
+   * - runs U, W, Z and Z2 (``make backend-eco``) and trials V and X: the held ECO round in route sessions, each from the same DEF with the held nets in the previous one's way released, on run S's database (clock wires held: 20 to 38 markers between routed nets; every unchanged wire held: 373 to 12 markers in six sessions with a 3 um window, 379 to 3 in seven with a 10 um window, clean in the eighth: setup -0.072 ns and two SRAM pins over the slew limit on the round's extraction, no GDS)
      - 052e957, 5004ff0, b648106
      - ECO round, route sessions
      - +0.077 (extraction and estimates, before routing)

@@ -105,12 +105,12 @@ Closed: the specification, interface, review table (R1 to R25) and integration n
 
 Open, each with its record:
 
-- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. The ways tried to keep the wires of untouched nets, none of them through to a routed database yet:
+- The ECO round still routes every net again. In run S, 48,580 of 48,744 nets got a new wire, 1,581 of them clock nets. The ways tried to keep the wires of untouched nets:
   - in the round's own session among the kept wires (mode `kept`): DRT-1231 on pins of untouched registers in every trial on runs O and Q (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst);
   - in one route session of its own from DEF, every kept wire held as special wiring (mode `held`, `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
   - as above with the clock wires alone held (`ECO_HELD_WIRES=clock`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets inside the session stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst);
-  - in route sessions from the same DEF, each started with the held nets in the previous one's way released (runs U to Z2, runs/2026-12-23-eco-held-sessions.rst). Clock wires held: the second session's 20 to 38 markers lay between routed nets, naming no held net. Every unchanged wire held: with the nets within 3 um of each marker released, the markers went 373, 257, 130, 64, 27 and 12 in six sessions (run W, 5,683 held nets released by then); releasing also every net with met1 within 0.1 um of a routed pin left 379 markers in the first session (run Z), and a window of 10 um (run Z2) went 379, 231, 61, 22, 10, 6 and 3 in seven sessions and met none in the eighth's first route, routing 20,798 nets, 554 of them released clock nets; its antenna rounds and copy back had not ended when this was written.
-  The round's default stays `full`; `ECO_ROUTE=held` selects the held route and no make target sets it. No held round has reached its copy back, so no figure after routing exists for one.
+  - in route sessions from the same DEF, each started with the held nets in the previous one's way released (runs U to Z2, runs/2026-12-23-eco-held-sessions.rst). Clock wires held: the second session's 20 to 38 markers lay between routed nets, naming no held net. Every unchanged wire held: with the nets within 3 um of each marker released, the markers went 373, 257, 130, 64, 27 and 12 in six sessions (run W, 5,683 held nets released by then); releasing also every net with met1 within 0.1 um of a routed pin left 379 markers in the first session (run Z), and a window of 10 um (run Z2) went 379, 231, 61, 22, 10, 6 and 3 in seven sessions and came clean in the eighth, routing 20,798 nets (554 released clock nets) and holding 28,050 wires, after about two and a half hours. On its own extraction that round reads setup -0.072 ns and two SRAM pins over the slew limit (0.574 ns), where run S's full round read +0.047 ns and none; it made no GDS and was not signed off.
+  The round's default stays `full`; `ECO_ROUTE=held` selects the held route and no make target sets it.
 - Setup at ss passes by +0.047 ns, from one routing, on a path into the read address of port 0's low SRAM. Its slack rests on the SRAM's typical view with a 10% derate, so it is an estimate. The worst path that passes no SRAM is the ingress lookup at +0.087 ns (run Q +0.025 ns, run O +0.062 ns). The stage report's path classes do not include the SRAM read-address pins, so the worst endpoint falls in no class there.
 - The timing models read up to 0.135 ns less setup slack than the block at the inputs, since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
