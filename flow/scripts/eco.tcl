@@ -177,10 +177,11 @@ if {$route_diagnostic} {
 # routes the changed nets in sessions of their own while every other net
 # keeps its wire (ECO_HELD_WIRES=all) or the clock nets alone keep theirs
 # (clock), releasing held wires in the way of the routed nets session by
-# session (eco_keep.tcl, eco_held_route.tcl). On run S's database no held
-# route came to a clean route within the sessions run, so no make target
-# sets it (runs/2026-12-22-eco-held-wires.rst,
-# runs/2026-12-23-eco-held-sessions.rst). "kept" routes the changed nets in
+# session (eco_keep.tcl, eco_held_route.tcl). On run S's database the held
+# route came clean only after eight sessions, about two and a half hours,
+# and read setup -0.072 ns and two SRAM pins over the slew limit on the
+# round's extraction, so no make target sets it
+# (runs/2026-12-22-eco-held-wires.rst, runs/2026-12-23-eco-held-sessions.rst). "kept" routes the changed nets in
 # this session among the kept wires; on run Q's database its detailed route
 # stopped on DRT-1231 in each of four trials
 # (runs/2026-12-22-eco-kept-wires.rst).
