@@ -157,7 +157,7 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit c1f8ec2 (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 16 minutes 46 seconds, beside run Z2's route session; that of 70eb94f took 14 minutes 11 seconds. Later commits change this README and the run records only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 613c26b (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 13 minutes 18 seconds; that of c1f8ec2, beside run Z2's route session, in 16 minutes 46 seconds. Later commits change this README only.
 
 Main's flow differs from release 1.1 as follows, and no full `make signoff` of main's final flow has been run:
 
