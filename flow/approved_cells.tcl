@@ -96,14 +96,15 @@ proc removal_rule {name cell} {
     if {$storage eq "ff" && [dict get $cell clear] && [dict get $cell preset]} {
         return "flop with set and reset"
     }
+    # Every cell with five or more input pins goes, flops included: the scan
+    # flops with a reset or an enable (sdfr*, sdfs*, sedf*) and the one
+    # six-input cell, a222oi.
+    if {[llength $inputs] >= 5} {
+        return "five or more inputs"
+    }
     if {$storage eq "" && [dict size $outputs] > 0} {
         if {[string match mux4_* $family]} {
             return "4:1 mux"
-        }
-        # Inputs are counted on logic cells only, so the scan flops with a
-        # reset (five input pins) stay. The one six-input cell, a222oi, goes.
-        if {[llength $inputs] >= 5} {
-            return "five-input cell"
         }
         # A 4-input AND, OR, NAND or NOR, with any inverted inputs, is 1 on
         # exactly one input row or 0 on exactly one.

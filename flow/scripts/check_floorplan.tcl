@@ -252,8 +252,59 @@ foreach bterm [$block getBTerms] {
 }
 check {[llength $misplaced] == 0} "pin sides, rows and layers: [llength $misplaced] misplaced [lrange $misplaced 0 9]"
 
+# SCAN MUXES
+# Source port of a pin through buffers, inverters and clock gates.
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flop behind a scan mux: a mux2 with S on the scan enable whose output
+# drives only the D pin of a flop, through buffers.
+proc scan_mux_flop {mux} {
+  if {![string match *__mux2_* [[$mux getMaster] getName]] ||
+      [source_port [$mux findITerm S]] ne $::scan_enable_port} {
+    return ""
+  }
+  set net [[$mux findITerm X] getNet]
+  while {$net ne "NULL" && ![$net getBTermCount] && [llength [$net getITerms]] == 2} {
+    set load [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
+    set inst [$load getInst]
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "D" && [regexp {__df} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {$pin ne "A" || [llength [$inst getITerms]] != 6 || [$inst findITerm X] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return ""
+}
+
 # READ REGISTERS
-# Every register on an SRAM dout pin lies within reach of the pin.
+# Every register on an SRAM dout pin, and the scan mux in front of it, lies
+# within reach of the pin.
 set registers 0
 set far {}
 foreach macro $macros {
@@ -266,12 +317,22 @@ foreach macro $macros {
       if {[$load isOutputSignal]} {
         continue
       }
-      set cell_box [[$load getInst] getBBox]
-      set cell_x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
-      set cell_y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
-      set distance [microns [expr {abs($cell_x - [$pin_box xCenter]) + abs($cell_y - [$pin_box yCenter])}]]
+      set cells [list [$load getInst]]
+      set register [expr {[[$load getMTerm] getName] eq "D"}]
+      if {[[$load getMTerm] getName] eq "A0" && [scan_mux_flop [$load getInst]] ne ""} {
+        lappend cells [scan_mux_flop [$load getInst]]
+        set register 1
+      }
+      set distance 0.0
+      foreach cell $cells {
+        set cell_box [$cell getBBox]
+        set cell_x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set cell_y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        set distance [expr {max($distance,
+          [microns [expr {abs($cell_x - [$pin_box xCenter]) + abs($cell_y - [$pin_box yCenter])}]])}]
+      }
       incr registers
-      if {[[$load getMTerm] getName] ne "D" || $distance > $read_register_reach} {
+      if {!$register || $distance > $read_register_reach} {
         lappend far [format "%s %.0f um" [[$load getInst] getName] $distance]
       }
     }
@@ -310,32 +371,6 @@ foreach supply [list $power_net $ground_net] {
 }
 
 # SCAN CHAINS
-# Source port of a pin through buffers, inverters and clock gates.
-proc source_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Scan inputs and output ports fed by a net, through buffers and the AND
 # with test_mode in front of each scan output.
 proc scan_loads {net} {
@@ -353,6 +388,8 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {$pin eq "SCD"} {
         lappend found $inst
+      } elseif {$pin eq "A1" && [scan_mux_flop $inst] ne ""} {
+        lappend found [scan_mux_flop $inst]
       } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL"} {
         set buffer [expr {[llength [$inst getITerms]] == 6}]
         set gate [expr {[string match *__and2_* [[$inst getMaster] getName]] &&
@@ -370,9 +407,18 @@ proc scan_loads {net} {
 set scan_flops 0
 set plain_flops {}
 set bad_enables {}
+set muxed_flops [dict create]
+foreach inst [$block getInsts] {
+  set flop [scan_mux_flop $inst]
+  if {$flop ne ""} {
+    dict set muxed_flops $flop 1
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[dict exists $muxed_flops $inst]} {
+    incr scan_flops
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
     if {[source_port [$inst findITerm SCE]] ne $scan_enable_port} {
       lappend bad_enables [$inst getName]

@@ -83,9 +83,10 @@ if {$step eq "global"} {
 
   # READ REGISTERS
   # SRAM read data is valid only about 0.5 ns after the falling edge, and a
-  # dout pin drives at most 27.6 fF. Each register on a dout pin is put
-  # beside it, just outside the keep-out, and held there through global
-  # placement. The net is marked dont_touch, so that no buffer comes between.
+  # dout pin drives at most 27.6 fF. Each register on a dout pin, with the
+  # scan mux in front of it, is put beside the pin, just outside the
+  # keep-out, and held there through global placement. The nets from the pin
+  # to the register are marked dont_touch, so that no buffer comes between.
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set read_registers {}
@@ -102,10 +103,16 @@ if {$step eq "global"} {
       set pin_box [$iterm getBBox]
       [$iterm getNet] setDoNotTouch 1
       foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] ne "D"} {
+        set cells {}
+        set register [$load getInst]
+        if {[[$load getMTerm] getName] eq "A0" && [string match *__scan_mux [$register getName]]} {
+          [[$register findITerm X] getNet] setDoNotTouch 1
+          set cells [list $register]
+          set register [$block findInst [regsub {__scan_mux$} [$register getName] ""]]
+        } elseif {[[$load getMTerm] getName] ne "D"} {
           continue
         }
-        set register [$load getInst]
+        lappend cells $register
         set height [[$register getMaster] getHeight]
         set gap [expr {round(($macro_keepout + 1.0) * $dbu)}]
         if {[$pin_box yMin] > $middle} {
@@ -113,13 +120,17 @@ if {$step eq "global"} {
         } else {
           set y [expr {[$macro_box yMin] - $gap - $height}]
         }
-        $register setLocation [expr {[$pin_box xCenter] - [[$register getMaster] getWidth] / 2}] $y
-        $register setPlacementStatus FIRM
-        lappend read_registers $register
+        set x [expr {[$pin_box xCenter] - [[[lindex $cells 0] getMaster] getWidth] / 2}]
+        foreach cell $cells {
+          $cell setLocation $x $y
+          $cell setPlacementStatus FIRM
+          lappend read_registers $cell
+          incr x [[$cell getMaster] getWidth]
+        }
       }
     }
   }
-  puts "read registers beside their pins: [llength $read_registers]"
+  puts "read registers and scan muxes beside their pins: [llength $read_registers]"
 
   # HIGH-FANOUT NETS
   # Repair builds a Steiner tree over every load of a net for each buffer it
@@ -142,10 +153,25 @@ if {$step eq "global"} {
   }
   global_connect
 
+  # SCAN MUX NETS
+  # Timing-driven placement buffered the net from a scan mux to its flop
+  # while the two still lay apart, so these nets are dont_touch until the
+  # placement is done.
+  set mux_nets {}
+  foreach net [$block getNets] {
+    if {[regexp {__(scan|enable)_d$} [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend mux_nets $net
+    }
+  }
+
   global_placement -timing_driven -force_center_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
   foreach register $read_registers {
     $register setPlacementStatus PLACED
+  }
+  foreach net $mux_nets {
+    $net setDoNotTouch 0
   }
 
   # The channel density limits serve global placement only.

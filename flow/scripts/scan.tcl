@@ -11,40 +11,105 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
-# A flop's scan twin has the same name with an s in front, and the
-# enable flop (edfxtp) becomes sedfxtp.
-proc scan_master_name {name} {
-  if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} $name -> family]} {
+# SCAN CELLS
+# A flop becomes its scan twin (s in front) where the approved list has it,
+# which holds for dfxtp and dfxbp only. The scan flops with a reset, a set or
+# an enable have five inputs and are not approved. A flop with a reset or set
+# keeps its cell and takes a mux2 in front of D (scan mux, S on the scan
+# enable, A1 the scan data). An enable flop (edfxtp) becomes sdfxtp behind a
+# mux2 that holds Q while DE is low (enable mux).
+proc scan_twin_name {name} {
+  if {[regexp {^sky130_fd_sc_hd__(df\w+)$} $name -> family]} {
+    return sky130_fd_sc_hd__s$family
+  }
+  if {[regexp {^sky130_fd_sc_hd__e(df\w+)$} $name -> family]} {
     return sky130_fd_sc_hd__s$family
   }
   return ""
 }
 
+proc check_approved {name} {
+  if {[lsearch -exact $::approved $name] < 0} {
+    error "$name is not an approved cell"
+  }
+}
+
 # SCAN SWAP
 if {$step eq "swap"} {
   set approved [read_approved_cells]
+  set mux_name sky130_fd_sc_hd__mux2_1
+  check_approved $mux_name
+  set mux_master [$db findMaster $mux_name]
   set swapped 0
+  set muxed 0
+  set enables 0
   set first_stages 0
+  set flops {}
   foreach inst [$block getInsts] {
-    set scan_name [scan_master_name [[$inst getMaster] getName]]
-    if {$scan_name eq ""} {
-      continue
+    if {[regexp {^sky130_fd_sc_hd__e?df\w+$} [[$inst getMaster] getName]]} {
+      lappend flops $inst
     }
-    if {[lsearch -exact $approved $scan_name] < 0} {
-      error "[$inst getName]: $scan_name is not an approved cell"
-    }
+  }
+  foreach inst $flops {
+    set master_name [[$inst getMaster] getName]
     set name [$inst getName]
-    set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] "${name}__scan"]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
-        [$scan_inst findITerm [[$iterm getMTerm] getName]] connect $net
+    set twin [scan_twin_name $master_name]
+    set enable_flop [string match sky130_fd_sc_hd__edf* $master_name]
+
+    if {!$enable_flop && [lsearch -exact $approved $twin] < 0} {
+      # Scan mux in front of a flop with a reset or set
+      set d_pin [$inst findITerm D]
+      set d_net [$d_pin getNet]
+      set mux [odb::dbInst_create $block $mux_master "${name}__scan_mux"]
+      set mux_out [odb::dbNet_create $block "${name}__scan_d"]
+      $d_pin disconnect
+      if {$d_net ne "NULL"} {
+        [$mux findITerm A0] connect $d_net
       }
+      [$mux findITerm S] connect $scan_enable
+      [$mux findITerm X] connect $mux_out
+      $d_pin connect $mux_out
+      set scan_inst $inst
+      incr muxed
+    } else {
+      check_approved $twin
+      set scan_inst [odb::dbInst_create $block [$db findMaster $twin] "${name}__scan"]
+      set enable_net ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        if {$enable_flop && $pin eq "DE"} {
+          set enable_net $net
+        } elseif {$enable_flop && $pin eq "D"} {
+          set data_net $net
+        } else {
+          [$scan_inst findITerm $pin] connect $net
+        }
+      }
+      [$scan_inst findITerm SCE] connect $scan_enable
+      odb::dbInst_destroy $inst
+      $scan_inst rename $name
+
+      # Enable mux: A0 holds Q, A1 loads D while DE is high
+      if {$enable_flop} {
+        set q [$scan_inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+          $q connect [odb::dbNet_create $block "${name}__q"]
+        }
+        set mux [odb::dbInst_create $block $mux_master "${name}__enable_mux"]
+        set mux_out [odb::dbNet_create $block "${name}__enable_d"]
+        [$mux findITerm A0] connect [$q getNet]
+        [$mux findITerm A1] connect $data_net
+        [$mux findITerm S] connect $enable_net
+        [$mux findITerm X] connect $mux_out
+        [$scan_inst findITerm D] connect $mux_out
+        incr enables
+      }
+      incr swapped
     }
-    [$scan_inst findITerm SCE] connect $scan_enable
-    odb::dbInst_destroy $inst
-    $scan_inst rename $name
-    incr swapped
 
     # Synchronizer first stages are known by their register name only until
     # repair renames nets, so they are marked now.
@@ -54,7 +119,7 @@ if {$step eq "swap"} {
       incr first_stages
     }
   }
-  puts "scan swap: $swapped flops, $first_stages synchronizer first stages"
+  puts "scan swap: $swapped flops to scan twins ($enables behind an enable mux), $muxed behind a scan mux, $first_stages synchronizer first stages"
 
   # The clock gates take the scan enable on SCE in the RTL already.
   foreach inst [$block getInsts] {
@@ -102,11 +167,27 @@ proc clock_source {iterm} {
   }
 }
 
+# Scan data pin of a flop: SCD, or A1 of its scan mux.
+proc scan_data_pin {block inst} {
+  set pin [$inst findITerm SCD]
+  if {$pin ne "NULL"} {
+    return $pin
+  }
+  set mux [$block findInst "[$inst getName]__scan_mux"]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A1]
+  }
+  return NULL
+}
+
 set flops(core) {}
 set flops(register) {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {![regexp {^sky130_fd_sc_hd__s?df\w+$} [[$inst getMaster] getName]]} {
     continue
+  }
+  if {[scan_data_pin $block $inst] eq "NULL"} {
+    error "[$inst getName] has no scan data pin"
   }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} {
@@ -138,7 +219,12 @@ foreach domain {core register} {
     set q [[$inst findITerm Q] getNet]
     foreach iterm [$q getITerms] {
       set load [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "D" && [$load findITerm SCD] ne "NULL"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "A0" && [string match *__scan_mux [$load getName]]} {
+        set load [$block findInst [regsub {__scan_mux$} [[$iterm getInst] getName] ""]]
+        set pin D
+      }
+      if {$pin eq "D" && $load ne "NULL" && [regexp {^sky130_fd_sc_hd__s?df} [[$load getMaster] getName]]} {
         dict set follower $inst $load
         lappend followers $load
         break
@@ -246,7 +332,7 @@ foreach chain $chain_sets {
   $gate setPlacementStatus PLACED
 
   foreach inst $chain {
-    [$inst findITerm SCD] connect $previous
+    [scan_data_pin $block $inst] connect $previous
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} {
       set net [odb::dbNet_create $block "[$inst getName]__scan_q"]

@@ -34,6 +34,60 @@ proc output_net {inst} {
   return NULL
 }
 
+# Source port of a pin through buffers.
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $::through_cell [cell_name [$driver getInst]]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return none
+}
+
+# Flop behind a scan mux: a mux2 with S on scan_en whose output drives only
+# the D pin of a flop, through buffers.
+proc scan_mux_flop {mux} {
+  if {![string match *__mux2_* [cell_name $mux]] || [source_port [$mux findITerm S]] ne "scan_en"} {
+    return ""
+  }
+  set net [output_net $mux]
+  while {$net ne "NULL" && ![$net getBTermCount] && [llength [$net getITerms]] == 2} {
+    set load [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
+    set inst [$load getInst]
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "D" && [regexp {^sky130_fd_sc_hd__df} [cell_name $inst]]} {
+      return $inst
+    }
+    if {$pin ne "A" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [cell_name $inst]]} {
+      break
+    }
+    set net [output_net $inst]
+  }
+  return ""
+}
+
+# Scan mux in front of a flop, through buffers, or NULL.
+proc flop_scan_mux {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match *__mux2_* [cell_name $driver]]} {
+      return [expr {[scan_mux_flop $driver] eq $flop ? $driver : "NULL"}]
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Scan data pins and scan_out ports that a net reaches through buffers.
 proc scan_loads {net} {
   set loads {}
@@ -50,8 +104,11 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
         lappend loads [list flop $inst]
+      } elseif {$pin eq "A1" && [scan_mux_flop $inst] ne ""} {
+        lappend loads [list flop [scan_mux_flop $inst]]
       } elseif {[regexp $::through_cell [cell_name $inst]]} {
         set next [output_net $inst]
         if {$next ne "NULL"} {
@@ -94,17 +151,26 @@ if {$fault ne ""} {
   set net [[$block findBTerm "scan_out\[3\]"] getNet]
   while {1} {
     set inst [[$net getFirstOutput] getInst]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[regexp {^sky130_fd_sc_hd__s?df} [cell_name $inst]]} {
       break
     }
     set net [[$inst findITerm A] getNet]
   }
+  set mux [flop_scan_mux $inst]
   switch $fault {
     cut {
-      [$inst findITerm SCD] disconnect
+      if {$mux ne "NULL"} {
+        [$mux findITerm A1] disconnect
+      } else {
+        [$inst findITerm SCD] disconnect
+      }
     }
     enable {
-      [$inst findITerm SCE] disconnect
+      if {$mux ne "NULL"} {
+        [$mux findITerm S] disconnect
+      } else {
+        [$inst findITerm SCE] disconnect
+      }
     }
     default {
       error "SCAN_FAULT must be cut or enable"
@@ -177,7 +243,9 @@ set loose 0
 set plain 0
 foreach inst [$block getInsts] {
   set cell [cell_name $inst]
-  if {[regexp $scan_cell $cell]} {
+  set scanned [expr {[regexp $scan_cell $cell] ||
+    ([regexp {^sky130_fd_sc_hd__df\w+$} $cell] && [flop_scan_mux $inst] ne "NULL")}]
+  if {$scanned} {
     if {![dict exists $chained $inst]} {
       incr loose
     }
