@@ -133,11 +133,12 @@ module register_port (
   end
 
   // The armed flag has no reset. A host reset clears it in its first cycle, and reg_req sampled low after that
-  // sets it again even while the reset lasts. A request left up by an abandoned access is therefore not taken,
-  // while one dropped during the reset and raised in the first cycle after it is. A core reset leaves the flag
-  // alone, because the request it abandons has already cleared it.
+  // sets it again even while the reset lasts. A request left up by an access that a host reset abandoned is
+  // therefore not taken, while one dropped during the reset and raised in the first cycle after it is. A core
+  // reset sets the flag when it clears a request that has not been acknowledged, so a request that the host
+  // still holds is started again once the core reset has passed, and then acknowledged.
   always_ff @(posedge reg_clk) begin
-    armed <= (!host_request | (armed & !request)) & !reset_entry;
+    armed <= (!host_request | (armed & !request) | (core_reset_seen & request)) & !reset_entry;
   end
 
   always_ff @(posedge reg_clk or negedge host_reset_n) begin
@@ -189,8 +190,8 @@ module register_port (
 
   // CORE SIDE HANDSHAKE
   // Only an access taken since the last reset of either side is acknowledged. One that the core finishes after
-  // a reset gets no acknowledge. After its own reset the core waits for the host side to have seen it, so a
-  // request still up from before the reset is never taken again.
+  // a reset gets no acknowledge. After its own reset the core waits for the host side to have seen it, and takes
+  // a request only after it has seen it low, so the host side's request must fall and rise again first.
   logic request_seen_low;
   logic in_progress;
   logic core_clear;          // host in reset, or host not yet told of a core reset
