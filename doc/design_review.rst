@@ -54,7 +54,7 @@ A row stays open until the bench run or run record that covers it exists and pas
    * - R7
      - A core reset one cycle after ack rises completes a read of cleared data. The core leaves reset with req still high and repeats the access. A register-side reset just before the core samples req gives it changed address and data.
      - serious
-     - Either reset clears both halves of the handshake. Held data has no reset. An access is taken only after req has been seen low since the reset.
+     - Either reset clears both halves of the handshake. Held data has no reset. After a reset the core takes a request only once it has seen it low. An access whose ``reg_ack`` has risen is not taken again until ``reg_req`` has been seen low. After a core reset the host side raises again a held request that had no ``reg_ack``, and the result is that of one access after the reset, even when the core had finished it before.
      - ``test=core_reset``, ``test=reg_reset`` (``reg_rst_n`` falling at 44 offsets through a route table write and a ``SCHED`` write under traffic, each entry read back old or new whole)
      - passes
    * - R8

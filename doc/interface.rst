@@ -95,7 +95,7 @@ Every input is sampled on the rising edge of its clock, and every output is driv
      - in
      - 1
      -
-     - register port clock, 25 MHz, asynchronous to ``clk``
+     - register port clock, 25 MHz or slower, asynchronous to ``clk`` at any phase
    * - ``reg_rst_n``
      - in
      - 1
@@ -176,7 +176,7 @@ Ingress flow control
 
 Credits are per word and per VC. The block drives ``rxP_credit[v]`` high for one cycle for each word of space it grants on VC v, and the lane controller sends at most one word per credit received. The core is built with four VCs per port (``NUM_VC`` = 4, VCs 0 to 3). Each VC has a region of 256 words in the port's two buffer SRAMs and a list of 12 frame entries. VCs 4 to 7 get no credit, so a word on them is an overrun. Built with five to eight VCs, each region is 128 words. Because any credited word could start a frame, the block keeps the credits outstanding on a VC no higher than its free words and no higher than its free frame entries. At most one credit pulse per VC is given in a cycle. After ``rst_n`` is released each VC therefore hands out 12 initial credits, one per cycle, and then one more for each word or entry that is freed.
 
-A word that arrives on a VC with no credit outstanding is dropped and sets ``STATUS.OVERRUN[P]``. A word with end code 11 ends its frame as an EEP and sets ``STATUS.BAD_END[P]``.
+A word that arrives on a VC with no credit outstanding is dropped and sets ``STATUS.OVERRUN[P]``. A word with end code 11 ends its frame as an EEP and sets ``STATUS.BAD_END[P]``. This holds for every credited word, also one that is dropped. A word dropped for overrun sets only ``OVERRUN``.
 
 Egress flow control
 -------------------
@@ -208,7 +208,7 @@ Software sets ``MAXTIME[v]`` by the rule in the Apatite-TTS specification, secti
 Latency
 -------
 
-A header sampled at ``rxP`` on edge n is first sampled at ``txO`` on edge n+8, when its gate is open, its fit flag and credit hold, output O is idle and its VC holds no earlier frame. This holds for every such frame, so the latency is exactly 8 cycles with no spread.
+A header sampled at ``rxP`` on edge n is first sampled at ``txO`` on edge n+8, when its gate is open, its fit flag and credit hold, output O is idle, its VC holds no earlier frame and no other frame is granted at output O in that cycle. This holds for every such frame, so the latency is exactly 8 cycles with no spread.
 
 Slot schedule
 -------------
@@ -228,7 +228,7 @@ Take a time code sampled on edge t. A frame that was granted before edge t+1 and
 Registers
 ---------
 
-``reg_addr`` is a word address. Unlisted addresses read 0 and ignore writes. The register file is in the ``clk`` domain and is cleared by ``rst_n`` only.
+``reg_addr`` is a word address. Unlisted addresses, and bits outside a register's fields, read 0 and ignore writes. The register file is in the ``clk`` domain and is cleared by ``rst_n`` only.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +280,16 @@ Registers
      - bits 15:0, the longest frame of VN v as time at the output, in cycles, with the grant-to-pin delay
    * - 0x190 to 0x193
      - ``DISCARD[p]``
-     - rc
+     - wc
      - 0
-     - bits 15:0 frames discarded at input p for want of a route, saturating; any write clears it
+     - bits 15:0 frames discarded at input p for want of a route, saturating; any write clears it, a read does not
    * - 0x194 to 0x197
      - ``CUT[o]``
-     - rc
+     - wc
      - 0
-     - bits 15:0 frames cut at output o, saturating; any write clears it
+     - bits 15:0 frames cut at output o, saturating; any write clears it, a read does not
 
-With ``SLOT_LEN`` at its reset value nothing fits, and with ``SCHED_EN`` clear every gate is closed, so no frame leaves until software has configured the schedule.
+With ``SCHED_EN`` clear every gate is closed, so no frame leaves until software has configured the schedule.
 
 Register port
 -------------
@@ -311,15 +311,15 @@ Resets
    * - event
      - result
    * - ``rst_n`` low
-     - Every core register is cleared: buffers are emptied, route table entries are invalid, the schedule is disabled, counters and status are 0. ``lane_rst_n``, ``txP_valid`` and ``rxP_credit`` are low, and rx words and time codes are ignored. The schedule SRAM keeps its contents, and no register access is done in the core. Up to the third rising edge of ``reg_clk`` after ``rst_n`` falls, ``reg_ack`` can stay high, or rise for an access that the core finished before the reset, with that access's read data. A write acknowledged this way was done before the reset and is then cleared by it. From the fourth edge ``reg_ack`` is low until accesses start again. Any other access that is waiting is either abandoned without ``reg_ack`` or done once after the reset, and the testbench must accept both.
+     - Every core register is cleared: buffers are emptied, route table entries are invalid, the schedule is disabled, counters and status are 0. ``lane_rst_n``, ``txP_valid`` and ``rxP_credit`` are low, and rx words and time codes are ignored. The schedule SRAM keeps its contents, and no register access is done in the core. Up to the third rising edge of ``reg_clk`` after ``rst_n`` falls, ``reg_ack`` can stay high, or rise for an access that the core finished before the reset, with that access's read data. A write acknowledged this way was done before the reset and is then cleared by it. From the fourth edge ``reg_ack`` is low until accesses start again. Any other access that the host holds up is done after the reset and acknowledged once.
    * - ``rst_n`` released
-     - ``lane_rst_n`` rises one cycle after the core leaves reset, and each VC hands out its 12 initial credits again (see Lane controllers). Accesses start again within 7 ``reg_clk`` cycles. An abandoned request that is still up is not taken until ``reg_req`` has been seen low.
+     - ``lane_rst_n`` rises one cycle after the core leaves reset, and each VC hands out its 12 initial credits again (see Lane controllers). Accesses start again within 7 ``reg_clk`` cycles. A request that is still up from before the reset is then taken if its ``reg_ack`` had not risen, and otherwise not until ``reg_req`` has been seen low.
    * - ``reg_rst_n`` low
      - ``reg_ack`` and the register port's ``reg_clk`` side are cleared at once, and the access in progress is abandoned without ``reg_ack``. The core side is cleared within 3 ``clk`` cycles, and until then a write whose request had reached the core may still be done, once and with its own address and data. Core registers and traffic are not affected.
    * - ``reg_rst_n`` released
      - Accesses start again within 8 ``reg_clk`` cycles. A new access is taken once ``reg_req`` has been seen low since ``reg_rst_n`` fell.
 
-No access is done twice, and none is done while the logic behind the port is in reset. A request raised in the first ``reg_clk`` cycle after either reset ends is done and acknowledged, once the port has started accesses again.
+No access is done while the logic behind the port is in reset, and none is done again once its ``reg_ack`` has risen. An access that the core finished before a core reset, but whose ``reg_ack`` had not risen, is done a second time after the reset. The reset has cleared everything that the first one changed except a ``SCHED`` row, which the second writes with the same data, so the registers, the schedule and the read data are those of one access done after the reset. A repeated write to ``STATUS``, ``DISCARD[p]`` or ``CUT[o]`` therefore clears what has been flagged or counted since the reset ended, as one write after the reset would. A request raised in the first ``reg_clk`` cycle after either reset ends is done and acknowledged, once the port has started accesses again.
 
 Lane controllers
 ~~~~~~~~~~~~~~~~

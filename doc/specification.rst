@@ -99,7 +99,7 @@ Each port moves one word per cycle in each direction. A header goes through eigh
      - n+7
      - 4:1 select by the output's current input, tx pins driven
 
-The downstream lane controller samples the header at edge n+8. We get this figure for every frame that meets the conditions of the latency rule (gate open, fit flag set, credit available, output idle, no earlier frame on its VC, no grant hold):
+The downstream lane controller samples the header at edge n+8. We get this figure for every frame that meets the conditions of the latency rule (gate open, fit flag set, credit available, output idle, no earlier frame on its VC, no grant hold, and no other frame granted at its output in that cycle):
 
 - A word written at S3 on edge n+2 becomes visible to the read side one edge later. The earliest read is therefore at n+4, the two-cycle read-after-write gap that the buffer wrapper needs.
 - A header can wait only at S4 and S5. At S4 it waits only if one of the conditions fails.
@@ -190,7 +190,7 @@ We reserve one credit for the end of a frame:
 
 While a frame is open the counter therefore does not fall below 1, and the EEP of a cut always finds its credit. The grant cycle can also be the cycle of the current frame's last read (see Grant), and that read takes one more credit before the new header is read. A VC that is also the VC of the output's current frame therefore needs at least 3 credits to be granted. This is the fix for R3.
 
-To keep one word per cycle on one VC, the credits in flight must cover the egress loop. A word read at edge r is sampled downstream at r+4. If the downstream side returns its credit d cycles after sampling the word, we count the pulse at r+5+d and can use it for a read at r+6+d. The downstream side must therefore be able to grant at least d+7 words per VC (d+6 in the loop plus the reserved one). Back-to-back frames on one VC need at least 3.
+To keep one word per cycle on one VC, the credits in flight must cover the egress loop. A word read at edge r is sampled downstream at r+4. If the downstream side launches its credit pulse d cycles after the edge at which it samples the word, the pulse is registered at r+5+d and counted at r+6+d, and it can be used for a read at r+7+d. The downstream side must therefore be able to grant at least d+8 words per VC (d+7 in the loop plus the reserved one). Back-to-back frames on one VC need at least 3.
 
 Grant
 -----
@@ -315,7 +315,7 @@ Each reset is asserted asynchronously and released through a two-flop ``reset_sy
 - ``rst_n`` goes through one ``reset_sync`` in the top, whose output clears the core registers. While it is low the credit outputs and ``txP_valid`` are low. No lane controller may send, and rx words and time codes are ignored. After release each VC hands out its 12 initial credits again. The schedule SRAM keeps its rows, but ``SCHED_EN`` is 0 and the first time code is unexpected, so no frame leaves until software has enabled the schedule again.
 - The same synchronized reset clears a register beside the south edge that drives ``lane_rst_n`` (R15). The lane controllers clear their credit and frame state with it. It rises on the edge at which the core drives its first credit pulses, one edge after the core's release, and every first pulse, in either direction, is sampled by a side that has left reset. No pulse is lost and no stale credit survives. The register keeps the pin a timed clk output in scan modes too, where the synchronized reset follows ``rst_n``.
 - The register port has a ``reset_sync`` for ``reg_rst_n`` in reg_clk and takes the core's synchronized reset for its clk side. Each half of the handshake is cleared asynchronously by its own reset only (R16). The other reset reaches it as a notice: a flop set by the reset, a ``sync_2ff`` into the other domain that clears the half synchronously while it is high, and a ``sync_2ff`` back that clears the notice once it has been seen. A reset shorter than a period of the other clock is therefore not missed, and the route table strobe, the schedule SRAM's ``csb0`` and ``web0``, and ``reg_ack`` change only on edges of their own clock.
-- After its own reset the core side takes no request until its notice has been echoed, and then only one that it has seen low, so a request left up from before the reset is not done again. The host side starts no request while it is cleared or while its own notice is out. A request that had reached the core when the core reset came is abandoned. One that had not yet been passed on is abandoned too when the host side lets it through before the notice arrives, and otherwise waits and is done after the reset. The interface leaves the host to accept either outcome.
+- After its own reset the core side takes no request until its notice has been echoed, and then only one that it has seen low, so a request left up from before the reset is taken only after the host side has dropped it and raised it again. The host side starts no request while it is cleared or while its own notice is out. When the core reset notice clears a request that has not been acknowledged, it also sets the flag that is otherwise set only when ``reg_req`` is seen low. A request that the host still holds is therefore raised again once the notice has gone, and the core takes it, because it has seen the request low in the meantime. An access that the core had finished before the reset is then done a second time, with the outcome that the interface gives in its Resets section. An access whose ``reg_ack`` has risen leaves the flag clear, so it is not taken again until ``reg_req`` has been seen low (R7).
 - A host reset drops the request at once, but the core can still take it for up to three clk cycles. The held address, write data and ``reg_we`` have no reset and load only when no request has been up in the last two reg_clk cycles, so the core never takes changed fields (R7).
 - The core's read data register has no reset, because the host side may still capture a finished read in the first reg_clk cycles of a core reset, before it has seen the notice.
 - The flag that requires ``reg_req`` to be seen low is cleared at the first edge of a host reset, found from a flop released by that reset and a copy of it one cycle later. A second host reset within about four reg_clk cycles of the release of the first is not found, and a request raised between the two can then still be taken. The interface therefore asks for five reg_clk cycles between two pulses of ``reg_rst_n``.
