@@ -156,6 +156,7 @@ module apatite_tts_tb;
   int             core_reset_edges = 100;    // reg_clk rising edges since rst_n fell
   bit             previous_ack = 0;
   logic [31:0]    previous_rdata = 0;
+  int             ack_rises = 0;             // rising edges of reg_ack
 
   // MEASUREMENT
   int             measure_from = -1;         // throughput window, counted in the clocked block
@@ -757,6 +758,9 @@ module apatite_tts_tb;
 
   always @(negedge reg_clk)
     register_step();
+
+  always @(posedge reg_ack)
+    ack_rises++;
 
   // REGISTER ACCESS TASKS
   task automatic register_run(register_access access);
@@ -2316,6 +2320,67 @@ module apatite_tts_tb;
       @(negedge reg_clk);
   endtask
 
+  // rst_n alone, offset ns into reg_clk cycle k of an access that the host holds until reg_ack
+  task automatic hold_across_core_reset(bit write, int k, real offset, int number);
+    register_access access;
+    string kind;
+    string label;
+    logic [31:0] value;
+    real half_period;
+    int rises;
+
+    register_write(ADDRESS_SLOT_LEN, 32'h500 + number);
+    register_write(ADDRESS_GUARD, 32'h600 + number);
+    access = new(write, write ? ADDRESS_GUARD : ADDRESS_SLOT_LEN, write ? 32'h700 + number : 32'h0);
+    access.hold = 20;
+    access.checked_here = 1;
+    kind = "read";
+    if (write)
+      kind = "write";
+    label = $sformatf("%s of 0x%03h with rst_n %0.1f ns into reg_clk cycle %0d", kind, access.address, offset, k);
+
+    // reset in mid-access
+    // reg_clk runs at its stated 40 ns through the access, and at the caller's period between accesses, so
+    // that each access meets clk at another phase.
+    half_period = reg_clk_half;
+    reg_clk_half = 20.0;
+    fork
+      register_run(access);
+    join_none
+    wait (register_current == access);
+    rises = ack_rises;
+    repeat (k)
+      @(negedge reg_clk);
+    #(offset);
+    rst_n = 0;
+    #80.0;
+    rst_n = 1;
+    while (!access.done)
+      @(negedge reg_clk);
+    repeat (8)
+      @(negedge reg_clk);
+    rises = ack_rises - rises;
+    reg_clk_half = half_period;
+
+    // one acknowledge, after the reset
+    if (!access.acked) begin
+      fail($sformatf("no reg_ack within %0d reg_clk cycles after rst_n rose, for a %s", access.hold, label));
+    end else if (rises != 1) begin
+      fail($sformatf("reg_ack rose %0d times for a %s", rises, label));
+    end else if (!access.after_reset) begin
+      fail($sformatf("reg_ack by the third reg_clk edge after rst_n fell, for a %s", label));
+    end else if (!write) begin
+      check(access.read_data == 32'h0,
+            $sformatf("%s returned 0x%08h, not the value after the reset", label, access.read_data));
+    end else begin
+      register_read_here(ADDRESS_GUARD, value);
+      check(value == access.data, $sformatf("GUARD read 0x%08h, not 0x%08h, after a %s", value, access.data, label));
+    end
+    check_initial_credits();
+    register_check(ADDRESS_SLOT_LEN);
+    register_check(ADDRESS_GUARD);
+  endtask
+
   // payload words that a core would route if it took them for headers
   function automatic void routable_payload(apatite_frame f);
     for (int i = 1; i < f.length(); i++)
@@ -2485,8 +2550,8 @@ module apatite_tts_tb;
       lane_interleave[p] = 0;
 
     // rst_n in every access cycle
-    // An access that waits across rst_n may still be done once after it, so the host keeps its request and
-    // data up long enough to see that acknowledge.
+    // An access that waits across rst_n is done after it, so the host keeps its request and data up long enough
+    // to see that acknowledge.
     outcomes = '{0, 0, 0};
     for (int k = 0; k < 14; k++)
       for (int kind = 0; kind < 2; kind++) begin
@@ -2506,10 +2571,20 @@ module apatite_tts_tb;
       end
     $display("rst_n in every access cycle: %0d accesses done before it, %0d after it, %0d abandoned", outcomes[0],
              outcomes[1], outcomes[2]);
+    check(outcomes[2] == 0, "an access held up across rst_n was abandoned");
+
+    // request held across rst_n
+    // rst_n falls before the fourth rising edge of reg_clk, too early for an acknowledge from before the reset to
+    // reach the host, so exactly one reg_ack must come, after the reset. In the fourth cycle the core has already
+    // taken the access, and does it again after the reset.
+    for (int k = 0; k < 4; k++)
+      for (int late = 0; late < 2; late++)
+        for (int kind = 0; kind < 2; kind++)
+          hold_across_core_reset(kind == 1, k, late ? 19.5 : 0.5, 4 * k + 2 * late + kind);
 
     // requests raised while rst_n is low
-    // rst_n falls at four phases of a reg_clk cycle, and reg_req rises one to three cycles later. A request
-    // that the port has not passed on when it learns of the reset waits, and is done once after it.
+    // rst_n falls at four phases of a reg_clk cycle, and reg_req rises one to three cycles later. Every request
+    // waits, and is done once after the reset.
     outcomes = '{0, 0, 0};
     for (int lead = 0; lead < 3; lead++)
       for (int phase = 0; phase < 4; phase++)
@@ -2540,7 +2615,7 @@ module apatite_tts_tb;
           register_check(ADDRESS_SLOT_LEN);
         end
     $display("requests raised in rst_n: %0d done after it, %0d abandoned", outcomes[1], outcomes[2]);
-    check(outcomes[1] > 0, "no request raised in rst_n was done after it");
+    check(outcomes[1] > 0 && outcomes[2] == 0, "a request raised in rst_n and held up was abandoned");
 
     // access right after rst_n
     for (int k = 0; k < 3; k++) begin
