@@ -466,7 +466,7 @@ In the other modes and corners that ``make views-timing`` compares (ns):
 Approved cells
 --------------
 
-The block uses only cells of the approved subset of sky130_fd_sc_hd. ``flow/approved_cells.tcl`` builds the list from the installed kit's typical Liberty and cell LEF, and ``make approved-cells`` writes it to ``flow/approved_cells.txt``. It removes 171 of the kit's 437 cells and keeps 266 by the rules in the specification's Approved cells section. Every checkpoint of the flow, the final one included, holds no instance outside the list.
+The block uses only cells of the approved subset of sky130_fd_sc_hd. ``flow/approved_cells.tcl`` builds the list from the installed kit's typical Liberty and cell LEF, and ``make approved-cells`` writes it to ``flow/approved_cells.txt``. It removes 187 of the kit's 437 cells and keeps 250 by the rules in the specification's Approved cells section. Every checkpoint of the flow, the final one included, holds no instance outside the list.
 
 Estimates
 ---------

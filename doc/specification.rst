@@ -366,6 +366,8 @@ The clocks are asynchronous to each other. Uncertainty is 0.4 ns for setup and 0
 
 Scan is full, with nine chains. Chains 0 to 7 hold the clk flops, balanced in length, and chain 8 holds the reg_clk flops of the register port. No chain crosses a clock domain, and no lockup latch is needed. The chains are stitched in the layout flow, and the RTL ties ``scan_out`` to 0. Because the interface holds ``scan_out`` low in functional mode, the flow drives each ``scan_out`` through an AND with ``test_mode``. The SRAMs are not in the chains.
 
+The kit's scan flops with a reset, a set or an enable have five inputs and are not on the approved list. The layout flow therefore makes each plain flop (``dfxtp``) its scan twin ``sdfxtp``, and puts a ``mux2`` in front of the D pin of each flop with a reset or set, with ``scan_en`` on S and the scan data on A1. Each enable flop (``edfxtp``) becomes ``sdfxtp`` behind a ``mux2`` that holds Q while its enable is low.
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` behind ``clock_gate``, with ``scan_en`` on SCE to open them during shift. They are used where a group of registers loads rarely: the route table groups, the captured schedule rows and the configuration registers. Each gate is placed beside its registers, so that its clock arrives close to theirs and the enable keeps nearly the whole cycle.
 
 Approved cells
@@ -373,7 +375,7 @@ Approved cells
 
 The program's parts board has qualified only part of sky130_fd_sc_hd. ``flow/approved_cells.tcl`` builds the approved list from the installed kit at each build, reading the typical Liberty and the cell LEF, and prints the number of cells it removes. It removes:
 
-- combinational cells with five or more inputs
+- every cell with five or more input pins, flops included
 - four-input AND, OR, NAND and NOR, with or without inverted inputs
 - 4:1 muxes
 - drive strength 0, and drives above 8 except ``clkbuf``
@@ -425,7 +427,7 @@ Each 10,000 um2 of cell area above the estimate adds 21,700 um2 of core, about 5
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 613aece, after the last changes that the second reading of the plan called for (R15, R16 and R19). From then on only the flow, the constraints and the bench change. The placement of that commit in CI measured 491,175 um2 of placed cells with taps and scan, 40% above the plan's estimate. The floorplan takes that figure, and the outline is fixed from it:
+The RTL was frozen at commit 613aece, after the last changes that the second reading of the plan called for (R15, R16 and R19). The one later change is in the register port's reset handshake and adds a few gates. The placement of that commit in CI measured 491,175 um2 of placed cells with taps and scan, 40% above the plan's estimate. The floorplan takes that figure, and the outline is fixed from it:
 
 .. list-table::
    :header-rows: 1
@@ -535,11 +537,11 @@ Regions and channels:
 Read registers
 ~~~~~~~~~~~~~~
 
-Each buffer read takes the address at a rising edge, and ``dout1`` is valid 0.38 to 0.53 ns after the following falling edge by the typical view. It must be captured by the read register at the next rising edge, with no logic between the pin and the register.
+Each buffer read takes the address at a rising edge, and ``dout1`` is valid 0.38 to 0.53 ns after the following falling edge by the typical view. It must be captured by the read register at the next rising edge, with only the register's scan mux between the pin and the register.
 
 - The data arrives at 7.25 ns, the falling edge at 6.667 ns plus 0.529 ns with the 10% derate.
-- It is required by 12.25 ns, the period less 0.4 ns of uncertainty and 0.68 ns of scan-flop setup at ss.
-- The slack of about 5.0 ns is an estimate from the typical view. The path holds while the true slow-corner delay of ``dout1`` stays below about 5.5 ns.
+- It is required at the mux input by 12.0 ns, the period less 0.4 ns of uncertainty, 0.62 ns through the scan mux and 0.31 ns of register setup at ss.
+- The slack of about 4.75 ns is an estimate from the typical view. The path holds while the true slow-corner delay of ``dout1`` stays below about 5.3 ns.
 
 The load on ``dout1`` may not exceed 27.6 fF, which is also the top of the view's delay table. The largest wire capacitance in the flow's RC table is met3, 0.215 fF/um, and extraction runs about 11% above it. We take 0.239 fF/um. With about 2 fF for the register's D pin, 107 um of routed wire reaches the limit. We place each read register within 60 um of its ``dout1`` pin. At 60 um the load is 16.3 fF (59% of the limit), and the router may detour by a factor of 1.8 before the limit is reached. Each macro's registers sit in the half of the read channel next to it, at most 35 um from the macro edge. The port 0 read data of the schedule SRAM follows the same rule.
 
@@ -674,7 +676,7 @@ The port budgets count from the mean clock arrival at the port registers. The in
 
 The inputs have a minimum outside delay of 0 ns, and the hold check at ff needs a small delay from pin to register. Drivers are ``sky130_fd_sc_hd__buf_4`` and loads 10 fF.
 
-Inside the core each stage has 12.93 ns at ss. A register costs about 1.5 ns of it (0.79 ns clock to output and up to 0.68 ns setup for a scan flop), a gate level 0.2 to 0.35 ns, a 2:1 mux about 0.75 ns, and a buffered wire about 1.3 ns per mm. The figures below are estimates from the ss Liberty and the floorplan distances, before synthesis.
+Inside the core each stage has 12.93 ns at ss. A register costs about 1.7 ns of it (0.79 ns clock to output, and about 0.93 ns for the scan mux and setup), a gate level 0.2 to 0.35 ns, a 2:1 mux about 0.75 ns, and a buffered wire about 1.3 ns per mm. The figures below are estimates from the ss Liberty and the floorplan distances, before synthesis.
 
 .. list-table::
    :header-rows: 1
