@@ -59,6 +59,12 @@ set clock_estimate_layer met2
 set clock_leaf_span 150.0       ;# net with register clock pins; 200 left 36 reg_clk pins over 150 ps at tt
 set clock_trunk_span 300.0      ;# net of clock buffers
 set clock_trunk_fanout 12       ;# fewest loads of a trunk net that is split; 6 left 23 global-route overflows
+# A trunk spread wider than clock_long_trunk_span (um) is split from
+# clock_long_trunk_fanout loads. In the layout of 3186971 a trunk of 11 leaf
+# buffers over 913 um (delaynet_7_clk), below the fanout of 12, gave
+# 0.556 ns at ss on 14 pins.
+set clock_long_trunk_span 800.0
+set clock_long_trunk_fanout 6
 set clock_trunk_reach 800.0      ;# um from a trunk buffer to the centre of its loads, beyond which it moves
 set clock_macro_reach 300.0      ;# um from a trunk buffer to its loads beyond a macro, beyond which it moves to their side
 set clock_macro_margin 10.0      ;# um kept from a macro's edge by a buffer so moved

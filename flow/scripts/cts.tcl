@@ -554,8 +554,11 @@ puts "trunk buffers moved to their loads' side of a macro: $macro_side"
 # buffer for each half. A second pass splits the root nets that the first
 # pass loaded. A gated root net is split from fewer loads than another trunk
 # (clock_gated_root_fanout), since it carries the copies of its leaf buffers.
+# A trunk spread over more than clock_long_trunk_span is split from fewer
+# loads too (clock_long_trunk_fanout), since its wire alone sets its slew.
 proc split_clock_net {net} {
   global clock_leaf_span clock_trunk_span clock_trunk_fanout clock_gated_root_fanout
+  global clock_long_trunk_span clock_long_trunk_fanout
   set block [ord::get_db_block]
   set driver ""
   set loads {}
@@ -591,14 +594,18 @@ proc split_clock_net {net} {
   if {$gated && $span != $clock_trunk_span} {
     return 0
   }
-  set fewest [expr {$span == $clock_leaf_span ? 2 : ($gated ? $clock_gated_root_fanout : $clock_trunk_fanout)}]
-  if {[llength $loads] < $fewest} {
-    return 0
-  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set fewest [expr {$span == $clock_leaf_span ? 2 : ($gated ? $clock_gated_root_fanout : $clock_trunk_fanout)}]
+  if {$span == $clock_trunk_span && !$gated
+      && $width + $height > $clock_long_trunk_span * [$block getDefUnits]} {
+    set fewest $clock_long_trunk_fanout
+  }
+  if {[llength $loads] < $fewest} {
+    return 0
+  }
   if {$width + $height <= $span * [$block getDefUnits]} {
     return 0
   }

@@ -206,6 +206,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MUXES BESIDE THEIR FLOPS
+# Global placement pulls a mux toward its data logic while its flop is held
+# by a port or an SRAM pin. In the layout of 3186971, 293 muxes lay over
+# 50 um from their flops and up to 2.3 mm, and the mux-to-flop net ran the
+# whole way, buffered at the mux's end. One such net came out at 0.538 ns at
+# ss. Each mux is put beside its flop, as the mux of a scan flop would be,
+# so the long wire falls on the data input, which repair buffers.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)__(scan|enable)_mux$} [$inst getName] -> flop_name]} {
+    continue
+  }
+  set flop [$block findInst $flop_name]
+  lassign [$flop getLocation] x y
+  set x [expr {max([[$block getCoreArea] xMin], $x - [[$inst getMaster] getWidth])}]
+  $inst setOrient [$flop getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "muxes beside their flops: $moved"
+
 # A synchronizer's first stage is always followed by its second stage,
 # which already samples it, so no chain ends on a first stage and no
 # first stage feeds any other flop.
