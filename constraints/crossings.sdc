@@ -26,6 +26,16 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $core_clock] -to $r
 # reg_clk and clk are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks $core_clock] -to $read_capture
 
+# SCAN ENABLE
+# In the test modes scan_en reaches the D pins of the reg_clk side above
+# through their scan muxes, with its input delay against the core clock, so
+# the bounds from the core clock would take it for a crossing. It is the
+# tester's input and changes at the 40 ns scan period, so those paths are
+# bounded by that period, as the scan flops' SCE pins were by their setup.
+if {$test_clocks_related} {
+  set_max_delay 40.0 -from [get_ports scan_en] -to [concat $read_capture $acknowledge_sync]
+}
+
 # RESET NOTICES
 # Each reset reaches the other half of the handshake as a level through a
 # two-flop synchronizer, and its echo comes back the same way.
@@ -41,6 +51,11 @@ set_false_path -hold -from [get_clocks $register_clock] -to $notice_into_core
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $core_clock] -to $notice_into_host
 # reg_clk and clk are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks $core_clock] -to $notice_into_host
+
+# scan_en into the host side's notice and echo synchronizers, as above
+if {$test_clocks_related} {
+  set_max_delay 40.0 -from [get_ports scan_en] -to $notice_into_host
+}
 
 # RESETS
 set reset_pins [get_ports {rst_n reg_rst_n}]
