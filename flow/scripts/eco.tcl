@@ -157,10 +157,86 @@ foreach clock [list $core_clock $register_clock] {
   incr port_moves [move_port_registers $clock $eco_port_register_skew]
 }
 
+# CLOCK NETS OVER THE LIMIT
+# Repair leaves clock nets alone. On the routed database of run AB
+# (279973e) the relay from the clock port buffer to the root of the gated
+# tree read 0.641 ns at ss on its one load, 1.4 mm away, and a trunk buffer
+# 500 um from its 8 leaf buffers read 0.551 ns at them. A clock net with a
+# pin over eco_slew_limit on the extraction is mended before the route. A
+# relay's net gets a clock buffer halfway to its loads, and so does the net
+# of every other relay of the same port buffer, so that each branch below
+# the port gains the same delay. Any other driver moves halfway toward the
+# centre of its loads, as the tree stage moves far trunk buffers.
+proc load_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "DIODE"} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+set slow_clock_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_slew_limit} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [is_clock_net $net] && [$net getFirstOutput] ne "NULL"} {
+    dict set slow_clock_nets [$net getName] $net
+  }
+}
+set clock_mends 0
+set relayed {}
+dict for {name net} $slow_clock_nets {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match *_port_relay* [$driver getName]]} {
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      set relay [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match *_port_relay* [$relay getName]] || [$relay getName] in $relayed} {
+        continue
+      }
+      lappend relayed [$relay getName]
+      set relay_net [[$relay findITerm X] getNet]
+      lassign [$relay getLocation] x y
+      lassign [load_centre $relay_net] centre_x centre_y
+      set buffer [odb::dbInst_create $block [$relay getMaster] "[$relay getName]_eco"]
+      set buffer_net [odb::dbNet_create $block "[$relay getName]_eco_net"]
+      $buffer_net setSigType CLOCK
+      foreach load [$relay_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $buffer_net
+        }
+      }
+      [$buffer findITerm A] connect $relay_net
+      [$buffer findITerm X] connect $buffer_net
+      $buffer setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      puts "clock relay [$relay getName]: buffer halfway to its loads"
+      incr clock_mends
+    }
+  } elseif {[string match *clkbuf* [[$driver getMaster] getName]]} {
+    lassign [$driver getLocation] x y
+    lassign [load_centre $net] centre_x centre_y
+    $driver setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
+    unset -nocomplain before([$driver getName])
+    puts "clock net $name: [$driver getName] moved halfway to its loads"
+    incr clock_mends
+  }
+}
+
 # NOTHING TO REPAIR
 # The round then leaves the database as it is, fill included. So does a
 # diagnostic run, whose misses come from routing and not from a few paths.
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && $port_moves == 0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && $port_moves == 0 && $clock_mends == 0} {
   puts "eco: nothing to repair"
   write_db $backend_dir/7_eco_route.odb
   exit
