@@ -4,15 +4,25 @@ set acknowledge_sync [get_pins u_register_port.acknowledge_sync.first_stage*/D]
 set held_access [get_pins u_register_port.access_*/CLK]
 set read_capture [get_pins u_register_port.reg_rdata*/D]
 
+# In the test modes the core clock also times scan_en, which reaches the
+# reg_clk side's D pins through their scan muxes. It is the tester's input
+# and no crossing, so there the bounds from the core clock start at its
+# registers, and scan_en keeps the ordinary 40 ns test-clock timing.
+if {$test_clocks_related} {
+  set core_launch [all_registers -clock [get_clocks $core_clock]]
+} else {
+  set core_launch [get_clocks $core_clock]
+}
+
 # Request into the core through a two-flop synchronizer, bounded to one core cycle
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $register_clock] -to $request_sync
 # reg_clk and clk are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks $register_clock] -to $request_sync
 
 # Acknowledge back to the host through a two-flop synchronizer
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $core_clock] -to $acknowledge_sync
+set_max_delay 13.333 -ignore_clock_latency -from $core_launch -to $acknowledge_sync
 # reg_clk and clk are asynchronous, so no hold relation exists
-set_false_path -hold -from [get_clocks $core_clock] -to $acknowledge_sync
+set_false_path -hold -from $core_launch -to $acknowledge_sync
 
 # Write, address and data are held while the request is up and are taken
 # after the synchronized request, at least one core cycle after they settle.
@@ -22,19 +32,9 @@ set_false_path -hold -from $held_access -to [get_clocks $core_clock]
 
 # Read data is held while the acknowledge is up and is taken after the
 # synchronized acknowledge, at least one reg_clk cycle after it settles.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $core_clock] -to $read_capture
+set_max_delay 13.333 -ignore_clock_latency -from $core_launch -to $read_capture
 # reg_clk and clk are asynchronous, so no hold relation exists
-set_false_path -hold -from [get_clocks $core_clock] -to $read_capture
-
-# SCAN ENABLE
-# In the test modes scan_en reaches the D pins of the reg_clk side above
-# through their scan muxes, with its input delay against the core clock, so
-# the bounds from the core clock would take it for a crossing. It is the
-# tester's input and changes at the 40 ns scan period, so those paths are
-# bounded by that period, as the scan flops' SCE pins were by their setup.
-if {$test_clocks_related} {
-  set_max_delay 40.0 -from [get_ports scan_en] -to [concat $read_capture $acknowledge_sync]
-}
+set_false_path -hold -from $core_launch -to $read_capture
 
 # RESET NOTICES
 # Each reset reaches the other half of the handshake as a level through a
@@ -48,14 +48,9 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $register_clock] -t
 set_false_path -hold -from [get_clocks $register_clock] -to $notice_into_core
 
 # Core reset notice and host echo into the host side, bounded the same way
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks $core_clock] -to $notice_into_host
+set_max_delay 13.333 -ignore_clock_latency -from $core_launch -to $notice_into_host
 # reg_clk and clk are asynchronous, so no hold relation exists
-set_false_path -hold -from [get_clocks $core_clock] -to $notice_into_host
-
-# scan_en into the host side's notice and echo synchronizers, as above
-if {$test_clocks_related} {
-  set_max_delay 40.0 -from [get_ports scan_en] -to $notice_into_host
-}
+set_false_path -hold -from $core_launch -to $notice_into_host
 
 # RESETS
 set reset_pins [get_ports {rst_n reg_rst_n}]
