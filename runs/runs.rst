@@ -566,3 +566,33 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 to 379 markers
      - -
      - 2026-12-23-eco-held-sessions.rst
+   * - run AA, ``make signoff``, five-input scan flops removed and the register port repaired (scan muxes up to 2.3 mm from their flops; 64 pins over the slew limit; capture setup -15.71 ns on scan_en into the reg_clk side's crossing pins; every other check passed)
+     - 3186971
+     - sign-off
+     - +0.104 (ECO round, own extraction)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0 markers; DRC passed
+     - 535,721
+     - 2026-12-23-release-1.2.rst
+   * - run AB, scan muxes beside their flops, long trunks split (two clock nets over the slew limit, 0.641 and 0.551 ns; stopped after the ECO round)
+     - 279973e
+     - ECO round
+     - +0.158 (ECO round, own extraction)
+     - 0
+     - +0.073
+     - 0
+     - 0 markers
+     - 536,388
+     - 2026-12-23-release-1.2.rst
+   * - run AC, the ECO round's clock mends (no pin over the slew limit on the round's extraction); views and sign-off at 5710d84
+     - 33689cb, 1606d73, 5710d84
+     - sign-off
+     - +0.157 (ECO round, own extraction)
+     - 0
+     - +0.080
+     - 0
+     - 0 markers
+     - 537,274
+     - 2026-12-23-release-1.2.rst
