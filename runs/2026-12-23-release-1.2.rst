@@ -27,7 +27,7 @@ Each run is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clone besid
    * - AC
      - 33689cb, 1606d73, 5710d84
      - run AB's flow in a copy of run AB's clone with its synthesis and placement folders; 33689cb up to the detailed route, 1606d73 (clock mends) from the ECO round on, and 5710d84's constraints for the views and the sign-off
-     - sign-off running when this was written
+     - ``SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record``
 
 Run AA
 ------
@@ -164,7 +164,18 @@ The ECO round's own report (``7_eco_router.rpt``):
 
 The round's log names the mends: ``clock net clknet_5_16_0_clk_regs: clkbuf_5_16_0_clk_regs moved halfway to its loads`` and ``clock relay clk_port_relay2`` and ``clk_port_relay1: buffer halfway to its loads``. Its route took three antenna rounds before it came clean. The run's own checks on the final database passed: ``VIEWS PASS``, ``SCAN TRACE PASS`` and ``SCAN SHIFT PASS`` (9 chains), ``FOUR STATE PASS`` and ``RESET DOMAINS PASS``. runs/layout_routed.png and runs/layout_placed_release_1.2.png are run AC's pictures.
 
-Sign-off: running when this record was written.
+The views were written again at 5710d84 and ``VIEWS PASS`` and ``make views-timing`` (models up to 0.065 ns below the block's setup slack, never above it) passed on them. The sign-off at 5710d84 took 25 minutes (01:11 to 01:37 UTC) and read:
+
+::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... cell_area_um2=5.3727e+05 power_mw=118.32 setup_slack_ns=0.1573 hold_slack_ns=0.07974 ...
+   SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Release 1.2 is made from run AC. The clock report gives the port registers within 0.320 ns of the register mean at ss, 0.165 at tt and 0.102 at ff. Sign-off reads 92.9 ps of clock slew at tt, 0.36% of IR drop (estimate) and 47.8% utilization. The mutants keep survivors 5 and 93 as before.
 
 Not checked
 -----------

@@ -586,7 +586,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 markers
      - 536,388
      - 2026-12-23-release-1.2.rst
-   * - run AC, the ECO round's clock mends (no pin over the slew limit on the round's extraction); views and sign-off at 5710d84
+   * - run AC, the ECO round's clock mends; views and sign-off at 5710d84: SIGNOFF PASS (release 1.2)
      - 33689cb, 1606d73, 5710d84
      - sign-off
      - +0.157 (ECO round, own extraction)

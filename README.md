@@ -8,7 +8,7 @@ The picture is the routed and filled final database of run AC, the run of releas
 
 ## Release 1.2
 
-Release 1.2 is to be made from run AC (runs/2026-12-23-release-1.2.rst), at commit 5710d84. Run AC's layout came from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a copy of the clone of run AB, with commit 33689cb up to the detailed route and 1606d73 from the ECO round on, whose layout inputs match 5710d84's in effect: the last commit changes crossings.sdc only where the test modes set `test_clocks_related`, which the layout flow's constraints do not set. Its views and the sign-off run on 5710d84. **Its sign-off was running when this was written, so release 1.2 is not yet signed off.**
+Release 1.2 is commit 5710d84, made from run AC (runs/2026-12-23-release-1.2.rst). Run AC's layout came from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a copy of the clone of run AB, with commit 33689cb up to the detailed route and 1606d73 from the ECO round on, whose layout inputs match 5710d84's in effect: the last commit changes crossings.sdc only where the test modes set `test_clocks_related`, which the layout flow's constraints do not set. Its views and the sign-off ran on 5710d84 (`signoff run signoff/apatite_tts.toml -D build=build --record`, 25 minutes, 01:11 to 01:37 UTC on 2026-12-24). Its verdict was `SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record`, and signoff/pending has no row. **Release 1.2 is signed off, on the approved list of the statement of work.** The project's own checks in the run pass too: floorplan, views, views-timing, scan trace and shift, four-state and reset domains.
 
 The release carries two repairs that change the netlist, laid out once with the outline and the locked limits unchanged:
 
@@ -19,19 +19,29 @@ Three changes to the flow and constraints came from runs AA and AB of these repa
 
 | target | limit | release 1.2 (run AC) | from |
 |---|---|---|---|
-| throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | bench workload run (runs AA and AC's bench) |
-| header latency | at most 8 cycles, no spread | 8 and 8 | bench latency run |
-| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup +0.157 ns at ss on the ECO round's own extraction, on the ingress lookup (`u_route_lookup.route_valid[0]`); SRAM write pins +0.198 ns (estimate, typical SRAM view with its 10% derate) | ECO report |
-| hold | 50 ps uncertainty, also at ff | +0.080 ns at ff on the round's extraction | ECO report |
-| clock at port registers | within 0.5 ns of the register mean | 0.336 ns (clk inputs, late arrival at ss), 0.108 ns on reg_clk | ECO report |
-| slew | 0.5 ns at every corner | no pin over 0.5 ns at ss on the round's extraction; 2 cell and 39 diode pins over 0.475 ns (worst 0.480 ns) | ECO report |
-| outline | 1.5:1, die 6,530,000 to 6,544,000 um2 | unchanged: die 3125.24 x 2091.68 um (6,537,002 um2) | floorplan |
-| antennas, router | no net over the rule, no marker | 0 and 0 after the ECO round | ECO report |
+| throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | sign-off, bench workload run |
+| header latency | at most 8 cycles, no spread | 8 and 8 | sign-off, bench latency run |
+| core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | func setup +0.157 ns at ss, extracted, on the ingress lookup (`u_route_lookup.route_valid[0]`); SRAM write pins +0.198 ns on the ECO round's extraction (estimate, typical SRAM view with its 10% derate) | sign-off, ECO report |
+| register port, scan shift | 25 MHz | shift mode: setup and hold met at every corner | sign-off |
+| hold | 50 ps uncertainty, also at ff | +0.080 ns at ff; met in func, shift and capture at every corner | sign-off |
+| clock at port registers | within 0.5 ns of the register mean | 0.320 ns at ss (clk input registers), 0.165 at tt, 0.102 at ff | sign-off, clock report |
+| clock slew | 150 ps at tt | 92.9 ps worst | sign-off |
+| slew | 0.5 ns at every corner | no pin over (electrical 28 of 28); worst 0.480 ns at ss on the ECO round's extraction | sign-off, ECO report |
+| port budgets | west 6.0 ns, east 5.3 ns, north 6.7 and 16 ns | sdc and constrained checks pass; views-timing passes, the models reading up to 0.065 ns less setup slack than the block | sign-off, views timing |
+| outline | 1.5:1, 46% utilization, die 6,530,000 to 6,544,000 um2 | die unchanged, 3125.24 x 2091.68 um (6,537,002 um2); goals check passes; utilization 47.8% with the added scan muxes | sign-off |
+| layers | signals met1 to met4, met5 supply only | routing check passes | sign-off |
+| antennas | no net over the rule | none | sign-off |
+| DRC and LVS | clean | DRC passes (3 of 3, the kit's KLayout deck; density not checked); LVS passes (11 of 11) | sign-off |
+| power | estimate for the IR drop | 118.32 mW on the workload run at 13.333 ns (estimate: the SRAMs have typical views only) | sign-off |
+| static IR drop | at most 3% per rail, SRAMs at 5 mW (estimate) | 0.36% (6.48 mV, estimate) | sign-off |
 | approved cells | zero instances outside the list (187 of 437 removed, every cell with five or more input pins among them) at every checkpoint | 0 at every checkpoint from synthesis to the ECO round | stage checks |
-| cells | planned 35,000, ceiling 70,000 | 35,558 synthesized; 58,069 after the ECO round, 537,274 um2 (release 1.1: 51,180 and 498,647 um2) | stage reports |
-| scan | full scan, nine chains | 5,675 of 5,675 flops in 9 chains, scan trace and shift pass on the final database | own checks |
+| cells | planned 35,000, ceiling 70,000 | 35,558 synthesized; 58,069 after the ECO round, 537,274 um2 (release 1.1: 51,180 and 498,647 um2) | stage reports, sign-off |
+| scan | full scan, nine chains | 5,675 of 5,675 flops in 9 chains; scan trace and shift pass on the final database | own checks |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off |
+| mutants | 85% of the draw | 96.7% (29 of 30) and 95% control (19 of 20) | sign-off |
+| coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The figures above are from the ECO round's own report in run AC. Sign-off's own figures replace them when its verdict is recorded. Release 1.1's flow changes all stay in the flow.
+The hand-off views of the release are those that run AC wrote in `build/backend/views` of its clone, at 5710d84, where `make check-views` gave `VIEWS PASS` and `make views-timing` passed. runs/signoff.csv holds run AC's recorded figures. Release 1.1's flow changes all stay in the flow.
 
 ## Release 1.1
 
@@ -43,11 +53,10 @@ Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs (frozen at 613aece, with the register port's core-reset repair of 96f0a88), the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list of the statement of work, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back and timing checks, and `make signoff` with the lock compared. Release 1.2's repairs are in, and run AC's layout meets setup, hold, slew and port-register skew on the ECO round's own extraction.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs (frozen at 613aece, with the register port's core-reset repair of 96f0a88), the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list of the statement of work, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back and timing checks, and `make signoff` with the lock compared. Release 1.2 is signed off: in run AC every sign-off check passes or is not applicable, and so do the project's own checks.
 
 Open, each with its record:
 
-- The sign-off of run AC, and so release 1.2 (see Release 1.2).
 - Run AC is not one uninterrupted `make signoff` of one commit. Its layout stages ran at 33689cb and, from the ECO round on, at 1606d73, and its views and sign-off at 5710d84, in a clone that reused run AB's synthesis and placement by their stamps. A `make signoff` of 5710d84 in a fresh clone would redo every stage, since the stage stamps hold the content of every SDC file, and has not been run.
 - The ECO round's clock mends put a clock buffer on each relay net of the clk port buffer in run AC, which adds the same delay to both branches below the port. That delay was not measured on its own.
 - The ECO round still routes every net again. In run AC, 36,782 of 55,157 nets got a new wire, 1,235 of them clock nets (run S: 48,580 of 48,744). The ways tried to keep the wires of untouched nets:
@@ -56,8 +65,9 @@ Open, each with its record:
   - as above with the clock wires alone held (`ECO_HELD_WIRES=clock`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets inside the session stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst);
   - in route sessions from the same DEF, each started with the held nets in the previous one's way released (runs U to Z2, runs/2026-12-23-eco-held-sessions.rst). Clock wires held: the second session's 20 to 38 markers lay between routed nets, naming no held net. Every unchanged wire held: with the nets within 3 um of each marker released, the markers went 373, 257, 130, 64, 27 and 12 in six sessions (run W, 5,683 held nets released by then); releasing also every net with met1 within 0.1 um of a routed pin left 379 markers in the first session (run Z), and a window of 10 um (run Z2) went 379, 231, 61, 22, 10, 6 and 3 in seven sessions and came clean in the eighth, routing 20,798 nets (554 released clock nets) and holding 28,050 wires, after about two and a half hours. On its own extraction that round reads setup -0.072 ns and two SRAM pins over the slew limit (0.574 ns), where run S's full round read +0.047 ns and none; it made no GDS and was not signed off.
   The round's default stays `full`; `ECO_ROUTE=held` selects the held route and no make target sets it.
-- Setup at ss passes by +0.157 ns on the ECO round's own extraction in run AC, from one routing, on the ingress lookup. Paths into the SRAMs rest on the typical views with a 10% derate, so their figures are estimates.
-- In run S the timing models read up to 0.135 ns less setup slack than the block at the inputs, since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
+- Setup at ss passes by +0.157 ns in run AC, from one routing, on the ingress lookup. Paths into the SRAMs rest on the typical views with a 10% derate, so their figures are estimates.
+- Utilization of the fixed outline is 47.8% in run AC, above the 46% from which the outline was derived, since the cell area rose by about 38,600 um2 over release 1.1, mostly from the scan muxes. The locked die area is met.
+- In run AC the timing models read up to 0.065 ns less setup slack than the block at the inputs (0.135 ns in run S), since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
 
