@@ -15,7 +15,7 @@ The release carries two repairs that change the netlist, laid out once with the 
 - The register port re-arms its host side when a core reset clears a request that has not been acknowledged (96f0a88). A request that the host holds up across a core reset is then done after the reset and acknowledged once (doc/interface.rst, Resets). `test=core_reset` holds a read and a write across `rst_n` falling 0 to 3 `reg_clk` cycles after `reg_req` rises, and fails on the port before the repair.
 - The approved list removes every cell with five or more input pins, flops included (6ca57b9), as the statement of work's Technology change gives it: 187 of the kit's 437 cells go and 250 stay. The kit's scan flops with a reset, a set or an enable are among them, so the scan swap puts a `mux2_1` in front of D of each flop with a reset or set (5,595) and makes each enable flop an `sdfxtp` behind a `mux2_1` (43). The muxes are put beside their flops before the chains are stitched (279973e).
 
-Three changes to the flow and constraints came from runs AA and AB of these repairs (runs/2026-12-23-release-1.2.rst): the tree stage splits trunks spread over 800 um from 6 loads (279973e), the crossings bound `scan_en` into the reg_clk side's crossing D pins by the 40 ns scan period in the test modes (33689cb), and the ECO round mends clock nets over the slew limit before its route (1606d73).
+Three changes to the flow and constraints came from runs AA and AB of these repairs (runs/2026-12-23-release-1.2.rst): the tree stage splits trunks spread over 800 um from 6 loads (279973e), in the test modes the crossings' bounds from the core clock start at its registers, so that `scan_en` behind the new scan muxes keeps its 40 ns test-clock timing (5710d84, replacing 33689cb's 40 ns max delay, which the locked limits refuse), and the ECO round mends clock nets over the slew limit before its route (1606d73).
 
 | target | limit | release 1.2 (run AC) | from |
 |---|---|---|---|
