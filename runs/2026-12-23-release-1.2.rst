@@ -1,5 +1,5 @@
-Release 1.2: runs AA, AB and AC
-===============================
+Release 1.2: runs AA, AB, AC and AD
+===================================
 
 Release 1.2 carries two repairs that change the netlist: the register port's re-arming after a core reset, and an approved list that removes every cell with five or more input pins, flops included, as the statement of work's Technology change gives it. The list of release 1.1 kept the 16 five-input scan flops (``sdfrtp``, ``sdfstp``, ``sedfxtp`` and their variants), and its scan swap made every flop with a reset, a set or an enable one of them, which in this netlist are 5,638 of the 5,675 flops. The list now removes 187 of the kit's 437 cells and keeps 250.
 
@@ -27,6 +27,10 @@ Each run is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clone besid
    * - AC
      - 33689cb, 1606d73, 5710d84
      - run AB's flow in a copy of run AB's clone with its synthesis and placement folders; 33689cb up to the detailed route, 1606d73 (clock mends) from the ECO round on, and 5710d84's constraints for the views and the sign-off
+     - ``SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record``
+   * - AD
+     - dbfabd8
+     - ``make signoff`` of one commit in a fresh clone, every stage from synthesis to the sign-off (02:19 to 05:07 UTC on 2026-12-24, 168 minutes)
      - ``SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record``
 
 Run AA
@@ -162,7 +166,7 @@ The ECO round's own report (``7_eco_router.rpt``):
      pins over 0.5 ns at ss: clock 0 (0.000), sram 0 (0.000), cell 0 (0.000), diode 0 (0.000)
      pins over 0.475 ns at ss: clock 0 (0.000), sram 0 (0.000), cell 2 (0.480), diode 39 (0.480)
 
-The round's log names the mends: ``clock net clknet_5_16_0_clk_regs: clkbuf_5_16_0_clk_regs moved halfway to its loads`` and ``clock relay clk_port_relay2`` and ``clk_port_relay1: buffer halfway to its loads``. Its route took three antenna rounds before it came clean. The run's own checks on the final database passed: ``VIEWS PASS``, ``SCAN TRACE PASS`` and ``SCAN SHIFT PASS`` (9 chains), ``FOUR STATE PASS`` and ``RESET DOMAINS PASS``. runs/layout_routed.png and runs/layout_placed_release_1.2.png are run AC's pictures.
+The round's log names the mends: ``clock net clknet_5_16_0_clk_regs: clkbuf_5_16_0_clk_regs moved halfway to its loads`` and ``clock relay clk_port_relay2`` and ``clk_port_relay1: buffer halfway to its loads``. Its route took three antenna rounds before it came clean. The run's own checks on the final database passed: ``VIEWS PASS``, ``SCAN TRACE PASS`` and ``SCAN SHIFT PASS`` (9 chains), ``FOUR STATE PASS`` and ``RESET DOMAINS PASS``. Run AD's pictures have taken the place of run AC's in runs/layout_routed.png and runs/layout_placed_release_1.2.png.
 
 The views were written again at 5710d84 and ``VIEWS PASS`` and ``make views-timing`` (models up to 0.065 ns below the block's setup slack, never above it) passed on them. The sign-off at 5710d84 took 25 minutes (01:11 to 01:37 UTC) and read:
 
@@ -175,7 +179,101 @@ The views were written again at 5710d84 and ``VIEWS PASS`` and ``make views-timi
    figures: ... cell_area_um2=5.3727e+05 power_mw=118.32 setup_slack_ns=0.1573 hold_slack_ns=0.07974 ...
    SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Release 1.2 is made from run AC. The clock report gives the port registers within 0.320 ns of the register mean at ss, 0.165 at tt and 0.102 at ff. Sign-off reads 92.9 ps of clock slew at tt, 0.36% of IR drop (estimate) and 47.8% utilization. The mutants keep survivors 5 and 93 as before.
+The clock report gives the port registers within 0.320 ns of the register mean at ss, 0.165 at tt and 0.102 at ff. Sign-off reads 92.9 ps of clock slew at tt, 0.36% of IR drop (estimate) and 47.8% utilization. The mutants keep survivors 5 and 93 as before.
+
+Run AD
+------
+
+Run AC's stages ran at three commits in a reused clone, so it is not the run that the statement of work's Verification and sign-off counts. Run AD is that run: ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of dbfabd8 with an empty HOME, from 02:19 to 05:07 UTC on 2026-12-24. dbfabd8 holds the RTL, constraints and flow of 5710d84 and differs from it in the README and the run records only. Every stage ran, from synthesis to GDS, the ECO round, the views and their checks, the project's own checks on the final database and the full sign-off with the lock compared. Release 1.2 is made from run AD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - func setup at ss (ns)
+     - func hold at ff (ns)
+     - other figures
+   * - synthesis
+     - -
+     - -
+     - 35,558 cells, every cell on the approved list
+   * - placement
+     - +0.093 (ideal clocks)
+     - -
+     - floorplan check passed
+   * - clock tree
+     - +0.073
+     - +0.090
+     - 54,567 cells, 94 s
+   * - global route
+     - -0.090, TNS -1.282
+     - +0.103
+     - 0 overflow, 56,620 cells, 263 s
+   * - detailed route
+     - -0.370 (ingress lookup)
+     - +0.073
+     - 0 router markers, 0 antenna violations, 57,033 cells, 1,978 s
+   * - ECO round
+     - +0.157 (ingress lookup)
+     - +0.080
+     - 0 router markers, 0 antenna violations, 58,069 cells, 537,274 um2
+
+The ECO round's own report (``7_eco_router.rpt``):
+
+::
+
+   nets with a new wire: 36782 of 55157, 1235 of them clock nets
+   before: setup -0.370 ns at ss_100C_1v60, hold 0.035 ns at ff_n40C_1v95
+     pins over 0.5 ns at ss: clock 9 (0.641), sram 0 (0.000), cell 58 (0.774), diode 73 (0.774)
+   after: setup 0.157 ns at ss_100C_1v60, hold 0.080 ns at ff_n40C_1v95
+     port registers off the mean (ns): clk inputs 0.336 outputs 0.335, reg_clk inputs 0.108 outputs 0.047
+     pins over 0.5 ns at ss: clock 0 (0.000), sram 0 (0.000), cell 0 (0.000), diode 0 (0.000)
+     pins over 0.475 ns at ss: clock 0 (0.000), sram 0 (0.000), cell 2 (0.480), diode 39 (0.480)
+
+The own checks passed: the floorplan check, ``VIEWS PASS``, ``make views-timing`` (models up to 0.065 ns below the block's setup slack at the rx0 data inputs, never above it), ``SCAN TRACE PASS`` and ``SCAN SHIFT PASS`` (9 chains), ``FOUR STATE PASS`` and ``RESET DOMAINS PASS``. The sign-off:
+
+::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (survivors 5 and 93)
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  sdc          33 of 33 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed (density not checked)
+   figures: ... cell_area_um2=5.3727e+05 power_mw=118.32 setup_slack_ns=0.1573 hold_slack_ns=0.07974 ...
+   SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record
+   make signoff: exit 0
+
+The clock check gives the clk port registers within 0.320 ns of the register mean at ss, 0.165 at tt and 0.102 at ff, and 92.9 ps of clock slew at tt. Sign-off reads 0.36% of IR drop (6.48 mV, estimate) and 47.8% utilization. The runs/signoff.csv that the run wrote has the same content as run AC's. Every stage figure above equals run AB's or run AC's: the flow repeats at the pinned thread counts. runs/layout_routed.png and runs/layout_placed_release_1.2.png are run AD's pictures.
+
+Clock mend buffers
+~~~~~~~~~~~~~~~~~~
+
+The ECO round's clock mends put a clock buffer halfway along each relay net of the clk port buffer (``clk_port_relay1_eco`` and ``clk_port_relay2_eco``). Their delays were read on run AD's final database (``7_eco.odb``) with OpenSTA, one corner a session, on the parasitics that ``make views`` extracted (``apatite_tts_<corner>.spef``), under constraints/func.sdc, as the rising arrival at the buffer's output minus that at its input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_port_relay1_eco``
+     - ``clk_port_relay2_eco``
+     - difference
+   * - ss_100C_1v60
+     - 0.440 ns
+     - 0.433 ns
+     - 0.007 ns
+   * - tt_025C_1v80
+     - 0.255 ns
+     - 0.243 ns
+     - 0.012 ns
+   * - ff_n40C_1v95
+     - 0.173 ns
+     - 0.162 ns
+     - 0.011 ns
+
+The two branches thus gain nearly the same delay. Each buffer's input arrival also includes its share of the relay wire, and the arrivals at the two outputs are 1.469 and 1.586 ns at ss. The script read the arrivals with ``get_property [get_pins NAME/A] arrival_max_rise`` and the same for ``NAME/X``, after ``read_corner_libraries``, ``read_db``, ``read_constraints`` and ``read_spef`` from flow/backend_settings.tcl. No make target makes these figures.
 
 Not checked
 -----------

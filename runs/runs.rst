@@ -586,7 +586,7 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - 0 markers
      - 536,388
      - 2026-12-23-release-1.2.rst
-   * - run AC, the ECO round's clock mends; views and sign-off at 5710d84: SIGNOFF PASS (release 1.2)
+   * - run AC, the ECO round's clock mends; views and sign-off at 5710d84: SIGNOFF PASS, stages at three commits in a reused clone
      - 33689cb, 1606d73, 5710d84
      - sign-off
      - +0.157 (ECO round, own extraction)
@@ -594,5 +594,15 @@ One row per run that decided something. Slack is at ss_100C_1v60 in func with th
      - +0.080
      - 0
      - 0 markers
+     - 537,274
+     - 2026-12-23-release-1.2.rst
+   * - run AD, ``make signoff`` of one commit in a fresh clone: SIGNOFF PASS (release 1.2)
+     - dbfabd8
+     - sign-off
+     - +0.157 (ECO round, own extraction; sign-off +0.157)
+     - 0
+     - +0.080
+     - 0
+     - 0 markers; DRC passed
      - 537,274
      - 2026-12-23-release-1.2.rst

@@ -4,20 +4,20 @@ Apatite-TTS is the four-port time-triggered SpaceFibre switching core of a paylo
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed and filled final database of run AC, the run of release 1.2. runs/layout_routed_release_1.1.png shows the final database of release 1.1, and runs/layout_routed_release_1.0.png that of release 1.0.
+The picture is the routed and filled final database of run AD, the run of release 1.2. runs/layout_routed_release_1.1.png shows the final database of release 1.1, and runs/layout_routed_release_1.0.png that of release 1.0.
 
 ## Release 1.2
 
-Release 1.2 is commit 5710d84, made from run AC (runs/2026-12-23-release-1.2.rst). Run AC's layout came from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a copy of the clone of run AB, with commit 33689cb up to the detailed route and 1606d73 from the ECO round on, whose layout inputs match 5710d84's in effect: the last commit changes crossings.sdc only where the test modes set `test_clocks_related`, which the layout flow's constraints do not set. Its views and the sign-off ran on 5710d84 (`signoff run signoff/apatite_tts.toml -D build=build --record`, 25 minutes, 01:11 to 01:37 UTC on 2026-12-24). Its verdict was `SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record`, and signoff/pending has no row. **Release 1.2 is signed off, on the approved list of the statement of work.** The project's own checks in the run pass too: floorplan, views, views-timing, scan trace and shift, four-state and reset domains.
+Release 1.2 is commit dbfabd8. Run AD (runs/2026-12-23-release-1.2.rst) is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with an empty HOME: every stage from synthesis to GDS, the ECO round included, then the views, the project's own checks and the full sign-off with the lock compared, from 02:19 to 05:07 UTC on 2026-12-24. Its verdict is `SIGNOFF PASS apatite_tts: 30 passed; not applicable: frozen, rebuilt, levels, record`, and signoff/pending has no row. **Release 1.2 is signed off, on the approved list of the statement of work.** The project's own checks in the run pass: floorplan, views, views-timing, scan trace and shift, four-state and reset domains.
 
-The release carries two repairs that change the netlist, laid out once with the outline and the locked limits unchanged:
+Against release 1.1, release 1.2 changes:
 
 - The register port re-arms its host side when a core reset clears a request that has not been acknowledged (96f0a88). A request that the host holds up across a core reset is then done after the reset and acknowledged once (doc/interface.rst, Resets). `test=core_reset` holds a read and a write across `rst_n` falling 0 to 3 `reg_clk` cycles after `reg_req` rises, and fails on the port before the repair.
 - The approved list removes every cell with five or more input pins, flops included (6ca57b9), as the statement of work's Technology change gives it: 187 of the kit's 437 cells go and 250 stay. The kit's scan flops with a reset, a set or an enable are among them, so the scan swap puts a `mux2_1` in front of D of each flop with a reset or set (5,595) and makes each enable flop an `sdfxtp` behind a `mux2_1` (43). The muxes are put beside their flops before the chains are stitched (279973e).
+- The clock tree stage splits a trunk spread over 800 um from 6 loads (279973e), and the ECO round mends clock nets over the slew limit before its route (1606d73).
+- In the test modes, the crossings' bounds from the core clock start at its registers, so that `scan_en` behind the scan muxes keeps its 40 ns test-clock timing (5710d84).
 
-Three changes to the flow and constraints came from runs AA and AB of these repairs (runs/2026-12-23-release-1.2.rst): the tree stage splits trunks spread over 800 um from 6 loads (279973e), in the test modes the crossings' bounds from the core clock start at its registers, so that `scan_en` behind the new scan muxes keeps its 40 ns test-clock timing (5710d84, replacing 33689cb's 40 ns max delay, which the locked limits refuse), and the ECO round mends clock nets over the slew limit before its route (1606d73).
-
-| target | limit | release 1.2 (run AC) | from |
+| target | limit | release 1.2 (run AD) | from |
 |---|---|---|---|
 | throughput per port direction | at least 2400 Mbit/s | 2400.1 Mbit/s | sign-off, bench workload run |
 | header latency | at most 8 cycles, no spread | 8 and 8 | sign-off, bench latency run |
@@ -41,7 +41,7 @@ Three changes to the flow and constraints came from runs AA and AB of these repa
 | mutants | 85% of the draw | 96.7% (29 of 30) and 95% control (19 of 20) | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The hand-off views of the release are those that run AC wrote in `build/backend/views` of its clone, at 5710d84, where `make check-views` gave `VIEWS PASS` and `make views-timing` passed. runs/signoff.csv holds run AC's recorded figures. Release 1.1's flow changes all stay in the flow.
+The hand-off views of the release are those that run AD wrote in `build/backend/views` of its clone, where `make check-views` gave `VIEWS PASS` and `make views-timing` passed. runs/signoff.csv holds run AD's recorded figures.
 
 ## Release 1.1
 
@@ -53,21 +53,14 @@ Release 1.0 is commit 0241b97, made from release run L (runs/2026-12-21-release-
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs (frozen at 613aece, with the register port's core-reset repair of 96f0a88), the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list of the statement of work, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back and timing checks, and `make signoff` with the lock compared. Release 1.2 is signed off: in run AC every sign-off check passes or is not applicable, and so do the project's own checks.
+Closed: the specification, interface, review table (R1 to R25) and integration notes (doc/), the RTL of every unit with all nine SRAMs (frozen at 613aece, with the register port's core-reset repair of 96f0a88), the self-checking testbench with its reference model, coverage and mutants in CI, the approved cell list of the statement of work, constraints for func, shift and capture, every layout stage to GDS with the ECO round, the hand-off views with their read-back and timing checks, and `make signoff` with the lock compared. The sign-off of release 1.2 is given under Release 1.2.
 
 Open, each with its record:
 
-- Run AC is not one uninterrupted `make signoff` of one commit. Its layout stages ran at 33689cb and, from the ECO round on, at 1606d73, and its views and sign-off at 5710d84, in a clone that reused run AB's synthesis and placement by their stamps. A `make signoff` of 5710d84 in a fresh clone would redo every stage, since the stage stamps hold the content of every SDC file, and has not been run.
-- The ECO round's clock mends put a clock buffer on each relay net of the clk port buffer in run AC, which adds the same delay to both branches below the port. That delay was not measured on its own.
-- The ECO round still routes every net again. In run AC, 36,782 of 55,157 nets got a new wire, 1,235 of them clock nets (run S: 48,580 of 48,744). The ways tried to keep the wires of untouched nets:
-  - in the round's own session among the kept wires (mode `kept`): DRT-1231 on pins of untouched registers in every trial on runs O and Q (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst);
-  - in one route session of its own from DEF, every kept wire held as special wiring (mode `held`, `ECO_HELD_WIRES=all`): 331 to 614 markers between new routes and held wires when stopped;
-  - as above with the clock wires alone held (`ECO_HELD_WIRES=clock`, the nearest step that keeps the clock nets): 33 met1 markers against 14 held clock nets after 16 passes in run T, and releasing those nets inside the session stopped the router (DRT-0218, a guide that misses a clock pin) or crashed the global router (runs/2026-12-22-eco-held-wires.rst);
-  - in route sessions from the same DEF, each started with the held nets in the previous one's way released (runs U to Z2, runs/2026-12-23-eco-held-sessions.rst). Clock wires held: the second session's 20 to 38 markers lay between routed nets, naming no held net. Every unchanged wire held: with the nets within 3 um of each marker released, the markers went 373, 257, 130, 64, 27 and 12 in six sessions (run W, 5,683 held nets released by then); releasing also every net with met1 within 0.1 um of a routed pin left 379 markers in the first session (run Z), and a window of 10 um (run Z2) went 379, 231, 61, 22, 10, 6 and 3 in seven sessions and came clean in the eighth, routing 20,798 nets (554 released clock nets) and holding 28,050 wires, after about two and a half hours. On its own extraction that round reads setup -0.072 ns and two SRAM pins over the slew limit (0.574 ns), where run S's full round read +0.047 ns and none; it made no GDS and was not signed off.
-  The round's default stays `full`; `ECO_ROUTE=held` selects the held route and no make target sets it.
-- Setup at ss passes by +0.157 ns in run AC, from one routing, on the ingress lookup. Paths into the SRAMs rest on the typical views with a 10% derate, so their figures are estimates.
-- Utilization of the fixed outline is 47.8% in run AC, above the 46% from which the outline was derived, since the cell area rose by about 38,600 um2 over release 1.1, mostly from the scan muxes. The locked die area is met.
-- In run AC the timing models read up to 0.065 ns less setup slack than the block at the inputs (0.135 ns in run S), since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
+- The ECO round still routes every net again: in run AD, 36,782 of 55,157 nets got a new wire, 1,235 of them clock nets. Its modes `kept` and `held` keep the wires of untouched nets, and neither has given a round that is clean and meets timing. `kept` stopped on DRT-1231 in every trial. `held` came clean only after eight route sessions and about two and a half hours (run Z2, on release 1.1's database), and that round read setup -0.072 ns and two SRAM pins over the slew limit (0.574 ns) on its own extraction. The round's default stays `full` (runs/2026-12-22-eco-incremental.rst, runs/2026-12-22-eco-kept-wires.rst, runs/2026-12-22-eco-held-wires.rst, runs/2026-12-23-eco-held-sessions.rst).
+- Setup at ss passes by +0.157 ns in run AD, from one routing, on the ingress lookup. Paths into the SRAMs rest on the typical views with a 10% derate, so their figures are estimates.
+- Utilization of the fixed outline is 47.8% in run AD, above the 46% from which the outline was derived, since the cell area rose by about 38,600 um2 over release 1.1, mostly from the scan muxes. The locked die area is met.
+- In run AD the timing models read up to 0.065 ns less setup slack than the block at the inputs (0.135 ns in run S), since their setup arcs keep the block's driving cell delay (doc/integration.rst, Timing models).
 - Mutant survivor 5, a faster restart after a host reset that the interface allows, and control mutant 93, argued equivalent (runs/2026-12-20-function.rst).
 - Placed timing of the frame lists moves by about 1 ns between placements. The buffers kept by placement are one source, and no other has been isolated.
 
@@ -112,9 +105,9 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD, Yosys with r
 | `make supply-sources` | the met5 feed points for IR drop, copied into the sign-off configuration |
 | `make approved-cells` | the approved cell list from the installed kit |
 
-CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of commit 5710d84 (`.ci/run` in a clean clone with an empty HOME, beside run AC's ECO round) passed with `6 passed, 0 failed` in 18 minutes 45 seconds. That of 1606d73 failed in `signoff --early`, on the 40 ns max delay of 33689cb that the locked limits refuse, which 5710d84 replaced. Later commits change the README and the run records only.
+CI runs `.ci/run`, which calls `make ci`. The CI rehearsal of the release commit dbfabd8 (`.ci/run` in a clean clone with an empty HOME) passed with `6 passed, 0 failed` in 14 minutes.
 
-The ECO round's modes `held` and `kept` keep the wires of untouched nets. No make target sets them, and neither CI nor `make signoff` runs them. `make` passes `ECO_ROUTE` and `ECO_HELD_WIRES` to the round and writes both into its stamp, and their settings are in flow/scripts/eco_keep.tcl, flow/scripts/eco_held_route.tcl and flow/scripts/eco_held_key.tcl. Their last runs were runs U to Z2 at commits 052e957, 5004ff0 and b648106, on run S's database (runs/2026-12-23-eco-held-sessions.rst).
+No make target sets the ECO round's modes `held` and `kept`, and neither CI nor `make signoff` runs them. `make` passes `ECO_ROUTE` and `ECO_HELD_WIRES` to the round and writes both into its stamp, and their settings are in flow/scripts/eco_keep.tcl, flow/scripts/eco_held_route.tcl and flow/scripts/eco_held_key.tcl. Their last runs were runs U to Z2 at commits 052e957, 5004ff0 and b648106, on run S's database (runs/2026-12-23-eco-held-sessions.rst).
 
 ## Layout of the repository
 
